@@ -1,0 +1,29 @@
+// Greisen-PNM package
+
+package pnm_pkg;
+
+  // transform size
+  localparam int FFT_POINTS = 4096;
+  localparam int FFT_LOG2 = $clog2(FFT_POINTS);
+  localparam int FFT_STAGES = FFT_LOG2;
+
+  // data widths
+  localparam int SAMPLE_BITS = 12;
+  localparam int DATA_BITS = 16;
+  localparam int POWER_BITS = 24;
+  localparam int BIN_BITS = 32;
+  localparam int BEAT_BITS = 4 * BIN_BITS;
+
+  // RxMER
+  localparam int RXMER_INDEX_BITS = 13;
+  localparam int PASS_BINS = FFT_POINTS;
+
+  // control port
+  localparam int AXI_ADDR_BITS = 16;
+  localparam int AXI_DATA_BITS = 32;
+  localparam int CFG_ADDR_BITS = 11;
+
+  // test
+  localparam int SCAN_CHAINS = 8;
+
+endpackage
