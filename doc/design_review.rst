@@ -1,0 +1,182 @@
+Greisen-PNM design review
+=========================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and had only the requirements and the plan. They read it against the
+requirements and worked concrete cases through it step by step: area and pin
+counts against the floorplan, budgets across boundaries and corners, the clock
+and power plans, and the design's own hazards at limits, errors and mode
+changes. Nothing was run at that time. Each finding came with its failing case
+and was fixed in the plan before the RTL. A second review of the plan later
+brought four more cases, found the same way, and each of them held for the
+plan as it then stood. The rows R2-1 to R2-4 keep them.
+
+Every serious finding is covered by a testbench run (``+test=NAME``) or a
+layout run that shows it fixed. The table names the run. It records what
+covers each finding, not its result, which stands in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - ``result_ready`` sampled at its pin tells the output stage of a
+       transfer one cycle late, so with ready held high a beat is sent twice.
+       Withdrawing valid instead livelocks with a DMA that raises ready after
+       valid. The AXI B and R channels fail the same way.
+     - serious
+     - Each ready input enables a two-entry register slice at its port, and
+       each registered ready has a two-entry skid buffer behind it.
+     - ``+test=stall``, ``+test=axi``
+   * - DR-2
+     - With the count read at edge 3 and written at edge 5 or 6, bins A, B, A
+       on three cycles count A once, and a noise input loses several percent
+       of its counts.
+     - serious
+     - Every read is compared with all updates in flight, up to four, and the
+       newest match wins.
+     - ``+test=hist``
+   * - DR-3
+     - After reset the first fused drain sends power-up SRAM data as an
+       average, a stop and restart sends the last average twice, and RxMER
+       sums start from spectrum data.
+     - serious
+     - A flag for an unsent average gates the fused drain. Stops run a
+       drain-and-clear sweep, and a clear sweep runs after core reset and
+       before the first RxMER average.
+     - ``+test=resets``, ``+test=stop``
+   * - DR-4
+     - With samples valid every cycle both histogram ports are busy, so an
+       AXI read of a count hangs or steals a cycle and loses a count.
+     - serious
+     - A histogram enable. Readout and clear are allowed only while it is off,
+       and an access while it is on ends with SLVERR.
+     - ``+test=hist``
+   * - DR-5
+     - The FFT moves only on valid samples, so at a stop with the front end
+       paused the last spectrum stays in the delay lines and is later added to
+       the next span's average.
+     - serious
+     - A frame marker travels with the data from the window input, and a stop
+       flushes the FFT with internal zero samples before the sweep.
+     - ``+test=stop``
+   * - DR-6
+     - RxMER started at subcarrier 2,000 with N = 4 gives the lower bins three
+       symbols and the rest four, all reported as four.
+     - serious
+     - After a start, a mode or pass change or a reset, subcarriers are
+       discarded up to and including the next ``rxmer_last``.
+     - ``+test=rxmer``
+   * - DR-7
+     - A core reset one cycle after an AXI window write is accepted loses the
+       response or answers OKAY for a lost write. An AXI reset during a RAM
+       read lets the late completion answer the next read.
+     - serious
+     - Cross-clock requests carry tags that either reset clears, an access in
+       flight at core reset ends with SLVERR, and the tree latencies and
+       minimum reset lengths are specified.
+     - ``+test=resets``, ``+test=axi``
+   * - DR-8
+     - With samples every second cycle the lanes of a row arrive over 6
+       cycles and lane 0 writes back after 8. Gaps can also put a read and a
+       write on one bank in one cycle.
+     - serious
+     - A row is written within 5 cycles of its first lane with the lanes
+       present, a late lane starts a second read-modify-write, and the bank
+       schedule is free of collisions for every pattern.
+     - ``+test=gaps``, RTL assertions on write-back latency and bank access
+   * - DR-9
+     - An SRAM clock pin is about 50 flop clock pins. On a BUFx4 leaf it
+       raises the slew from 43 ps to 90 ps at TT and shifts the leaf's flops
+       by 33 to 65 ps at SS, outside the 30 ps port-register band.
+     - serious
+     - Each of the 17 SRAM clock pins has its own leaf buffer, balanced with
+       the flops.
+     - First routed run, clock slew and port-register figures at every corner
+   * - DR-10
+     - At 425 by 95 um the lane under the 84 um macros is 9 um after the row
+       halo, and at aspect 4.8 it is 5 um.
+     - minor
+     - Core height of 96 um or more, width from 53% utilization, aspect
+       about 4.2 to 4.5.
+     - Floorplan figures, floorplan check script
+   * - DR-11
+     - The 14 um channel minimum assumed a tap rule that does not apply,
+       because the kit's endcaps are tap cells.
+     - minor
+     - Channel widths follow from pins and logic.
+     - Floorplan figures, early sign-off tap check, floorplan check script
+   * - DR-12
+     - The RxMER pins were placed in two different thirds of the south edge.
+     - minor
+     - The east third of the south edge, under the accumulator.
+     - Floorplan figures, pin sides in the floorplan check script
+   * - DR-13
+     - A rate figure that includes the sweep gives (N x 8,192 + 2,048) /
+       (N x 4,096) = 2.5 for N = 1.
+     - minor
+     - The figure counts cycles per accepted subcarrier from the first to the
+       last subcarrier of a symbol.
+     - ``+test=workload``, its ``rxmer_cycles`` figure
+   * - DR-14
+     - A dropped beat can be an average's last beat, and the DMA then joins
+       two averages.
+     - minor
+     - One FIFO entry is kept for last beats.
+     - ``+test=stall``, a stall across the end of an average
+   * - DR-15
+     - Exponents such as 512 in W4096 need cos = sin = 1/sqrt(2), which a
+       table of one octant without its edge lacks. W512 and W64 have the same
+       gap.
+     - minor
+     - The octant edge takes the W8 constant.
+     - ``+test=averages``, full-scale tones at the affected bins against the
+       model
+   * - DR-16
+     - I = Q = 32,752 rotated by W8 gives about 46,317, beyond 16 bits.
+     - minor
+     - W8 and twiddle multipliers limit and flag like the adders.
+     - ``+test=overflow``, full-scale input with no stage shifts
+   * - R2-1
+     - With samples every second cycle a row is accessed twice in the first
+       spectrum of an average. Each access sent a beat and replaced the row,
+       so an average gave 2,048 beats, one of them mixed, and lost three
+       lanes.
+     - serious
+     - In the first spectrum only the first access to a row sends a beat and
+       replaces the row, writing zero in the missing lanes. A later access
+       adds and sends nothing.
+     - ``+test=gaps``
+   * - R2-2
+     - A DMA that takes one beat every 4 cycles keeps up with the fused drain,
+       but a sweep sends one beat every 2 cycles, so the FIFO fills after
+       about 32 cycles and about 500 beats of an RxMER average or of the last
+       spectrum average are dropped.
+     - serious
+     - Drain-and-clear sweeps wait while the FIFO is full and never drop.
+       Only the fused drain drops.
+     - ``+test=rxmer``, ``+test=stop``, with the DMA at one beat per 4 cycles
+   * - R2-3
+     - RxMER averages 256 symbols and the demodulator stops after 100. A mode
+       change waits for an average boundary that never comes, and only a core
+       reset recovers. A quiet front end hangs spectrum mode the same way.
+     - serious
+     - A stop ends either mode without further input. It sends the unsent
+       part of the last finished average, discards the unfinished one and
+       clears the banks, and then a pending mode change starts.
+     - ``+test=stop``, with the source quiet in mid-average
+   * - R2-4
+     - With one-spectrum averages and a 5,000-cycle DMA stall, the last beat
+       of average A takes the kept entry and the last beat of B finds no room,
+       so a DMA that counts averages by ``result_last`` files every later one
+       a place early.
+     - serious
+     - Last beats that find no room are counted, and one marker beat with
+       ``result_last`` is sent for each when room returns, before any beat of
+       a later average.
+     - ``+test=stall``, a stall across several averages
