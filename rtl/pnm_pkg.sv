@@ -5,7 +5,6 @@ package pnm_pkg;
   // transform size
   localparam int FFT_POINTS = 4096;
   localparam int FFT_LOG2 = $clog2(FFT_POINTS);
-  localparam int FFT_STAGES = FFT_LOG2;
 
   // data widths
   localparam int SAMPLE_BITS = 12;
@@ -16,7 +15,6 @@ package pnm_pkg;
 
   // RxMER
   localparam int RXMER_INDEX_BITS = 13;
-  localparam int PASS_BINS = FFT_POINTS;
 
   // control port
   localparam int AXI_ADDR_BITS = 16;

@@ -1,0 +1,53 @@
+# Greisen-PNM, base revision: sign-off configuration
+
+include = "signoff/pnm.limits.toml"
+design = "design.json"
+patience = 4
+
+# clk_axi is clk_core divided by two with aligned rising edges
+related_clocks = [["clk_core", "clk_axi"]]
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/pnm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/pnm_shift.sdc"]
+
+# Macro models with the pin names of their LEF
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.v"]
+
+# Scan is added by the flow
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and the clock gates' test enables are added by the flow after synthesis"
