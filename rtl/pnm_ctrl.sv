@@ -115,6 +115,10 @@ module pnm_ctrl (
     localparam logic [1:0] STATE_RAM_WAIT = 2'd2;
 
     logic        core_in_reset;
+    logic        engine_busy_seen;
+    logic        engine_sweep_seen;
+    logic        engine_mode_seen;
+    logic        hist_busy_seen;
 
     logic        aw_pin_valid;
     logic [15:2] aw_pin_addr;
@@ -229,6 +233,15 @@ module pnm_ctrl (
     // The core reset comes from a clk_core leaf on a timed path. It is seen
     // no later than any counter or bridge flop that it clears.
     assign core_in_reset = ~rst_core_to_ctrl_n;
+
+    // Register the status levels, which come from far along the block. The
+    // settle and guard times cover the one AXI cycle that this adds.
+    always_ff @(posedge clk_axi) begin
+        engine_busy_seen <= engine_busy;
+        engine_sweep_seen <= engine_sweep;
+        engine_mode_seen <= engine_mode;
+        hist_busy_seen <= hist_busy;
+    end
 
     // Register the AXI inputs at their pins. Address bits [1:0] are not
     // used, because every access is a whole word.
@@ -403,7 +416,7 @@ module pnm_ctrl (
     assign strobe_error = access_write & (access_strobe != 4'hF);
     assign core_refused = core_in_reset & (is_counter | is_ram);
     assign hist_wait = is_hist & (hist_guard != 4'd0);
-    assign ram_refused = (is_hist & (cfg_hist_enable | hist_busy)) | (is_twiddle & status_busy);
+    assign ram_refused = (is_hist & (cfg_hist_enable | hist_busy_seen)) | (is_twiddle & status_busy);
 
     // Finish the access in EXECUTE unless it goes to a RAM window
     always_comb begin
@@ -560,17 +573,17 @@ module pnm_ctrl (
     // Stop a running capture when RUN falls or MODE or PASS changes. The
     // stop ends once the engine is idle, and RUN set then restarts it.
     assign stop_request = cfg_run & (~run_next | (mode_next != cfg_mode) | (pass_next != cfg_pass));
-    assign stop_done = stopping & (settle == 5'd0) & ~engine_busy & ~core_in_reset;
+    assign stop_done = stopping & (settle == 5'd0) & ~engine_busy_seen & ~core_in_reset;
     assign stopping_next = ~core_in_reset & (stop_request | (stopping & ~stop_done));
     assign cfg_run_next = run_next & ~stopping_next;
 
-    assign status_busy = engine_busy | cfg_run | stopping;
+    assign status_busy = engine_busy_seen | cfg_run | stopping;
 
     assign status_value = {27'd0,
-                           engine_mode & ~core_in_reset,
+                           engine_mode_seen & ~core_in_reset,
                            core_in_reset,
-                           (hist_busy | (hist_guard != 4'd0)) & ~core_in_reset,
-                           engine_sweep & ~core_in_reset,
+                           (hist_busy_seen | (hist_guard != 4'd0)) & ~core_in_reset,
+                           engine_sweep_seen & ~core_in_reset,
                            status_busy & ~core_in_reset};
 
     assign hist_clear_request = rst_ctrl_n & ~core_in_reset & register_write & (register_index == REG_CTRL) & access_wdata[4] & ~access_wdata[3] & ~cfg_hist_enable;
