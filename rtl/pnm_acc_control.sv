@@ -83,7 +83,7 @@ module pnm_acc_control (
       IDLE: begin
         if (cfg_run && wait_count == 4'd0) begin
           capture_begin = 1'b1;
-          state_next = cfg_mode ? RXMER_RUN : SPECTRUM_START;
+          state_next = state_t'(cfg_mode ? RXMER_RUN : SPECTRUM_START);
         end
       end
       SPECTRUM_START: begin
@@ -139,7 +139,7 @@ module pnm_acc_control (
           return_rxmer_next = 1'b0;
         end
         if (sweep_done) begin
-          state_next = return_rxmer_next ? RXMER_RUN : IDLE;
+          state_next = state_t'(return_rxmer_next ? RXMER_RUN : IDLE);
           wait_count_next = 4'd3;
         end
       end

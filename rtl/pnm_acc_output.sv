@@ -41,9 +41,17 @@ module pnm_acc_output (
   always_ff @(posedge clk) begin
     if (take && spare_valid) begin
       result_data <= spare_data;
-      result_last <= spare_last;
     end else if (head_pop && (take || !result_valid)) begin
       result_data <= head_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_last <= 1'b0;
+    end else if (take && spare_valid) begin
+      result_last <= spare_last;
+    end else if (head_pop && (take || !result_valid)) begin
       result_last <= head_last;
     end
   end

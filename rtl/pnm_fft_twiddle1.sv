@@ -180,7 +180,7 @@ module pnm_fft_twiddle1 #(
           cfg_state <= CFG_CAPTURE;
         end
         CFG_CAPTURE: begin
-          cfg_state <= cfg_write_q ? CFG_WRITE : CFG_REPLY;
+          cfg_state <= cfg_state_t'(cfg_write_q ? CFG_WRITE : CFG_REPLY);
         end
         CFG_WRITE: begin
           if (cfg_write_go || cfg_give_up) begin
