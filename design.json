@@ -72,8 +72,8 @@
     "files": [
       "tb/pnm_tb_pkg.sv",
       "tb/pnm_tb_axi.sv",
-      "tb/pnm_tb_demod.sv",
       "tb/pnm_tb_dma.sv",
+      "tb/pnm_tb_demod.sv",
       "tb/pnm_tb_source.sv",
       "tb/pnm_tb.sv"
     ],
@@ -81,19 +81,20 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=average +seed=1",
+      "+test=average",
       "+test=gaps +seed=2",
-      "+test=rxmer +seed=3",
-      "+test=drain +seed=4",
-      "+test=hist +seed=5",
-      "+test=registers +seed=6",
-      "+test=resets +seed=7",
-      "+test=random_reset +seed=8",
-      "+test=overflow +seed=9"
+      "+test=rxmer",
+      "+test=drain",
+      "+test=hist",
+      "+test=registers",
+      "+test=resets",
+      "+test=random_reset +seed=1",
+      "+test=random_reset +seed=2",
+      "+test=overflow"
     ]
   },
   "spec": "doc/specification.rst",

@@ -481,7 +481,7 @@ Interrupts and counters
      - OVERFLOW_COUNT changes
    * - [3]
      - STOPPED
-     - A stop has completed and BUSY has fallen
+     - A stop requested by RUN, MODE or PASS has completed and BUSY has fallen
 
 IRQ_ENABLE has the same bits. ``irq`` is the OR of IRQ_STATUS AND IRQ_ENABLE,
 registered on ``clk_axi``. Writing 1 to an IRQ_STATUS bit clears it, and
@@ -780,8 +780,11 @@ AXI access in flight
    so the next access gets its own data. A window write that an AXI reset
    interrupts may or may not have been performed. In the tree latency around
    either edge of a core reset, an access may end with OKAY or SLVERR. A
-   write that ends with OKAY was performed, a write that ends with SLVERR was
-   not, and no access hangs, is answered twice or returns wrong data.
+   write that ends with OKAY was performed. A write that a core reset ends
+   with SLVERR may or may not have been performed, because the unit can
+   write the RAM in the cycles before the reset reaches the control unit, so
+   you must write the word again after the reset. No access hangs, is
+   answered twice or returns wrong data.
 
 Concurrent requests
 -------------------
@@ -818,7 +821,9 @@ Concurrent requests
    * - AXI reset during an AXI access
      - No response, the late completion is discarded
    * - AXI reset during a capture
-     - The capture stops as if RUN were cleared
+     - The capture stops as if RUN were cleared, but STOPPED is not set,
+       since the reset clears IRQ_STATUS and only a stop that you request
+       raises it
    * - Write of MODE or PASS while running
      - The capture stops and the new one starts after STOPPED
    * - Write of RUN = 1 while a stop or sweep runs
