@@ -1,15 +1,14 @@
 Greisen-PNM design review
 =========================
 
-The plan was reviewed before any design work by reviewers who had no part in
-it and had only the requirements and the plan. They read it against the
-requirements and worked concrete cases through it step by step: area and pin
-counts against the floorplan, budgets across boundaries and corners, the clock
-and power plans, and the design's own hazards at limits, errors and mode
-changes. Nothing was run at that time. Each finding came with its failing case
-and was fixed in the plan before the RTL. A second review of the plan later
-brought four more cases, found the same way, and each of them held for the
-plan as it then stood. The rows R2-1 to R2-4 keep them.
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it step by step: area and pin counts against
+the floorplan, budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards at limits, errors and mode changes.
+Nothing was run at that time. Each finding came with its failing case and was
+fixed in the plan before the RTL. A second reading of the plan later brought
+four more cases, found the same way, and each of them held for the plan as it
+then stood. The rows R2-1 to R2-4 keep them.
 
 Every serious finding is covered by a testbench run (``+test=NAME``) or a
 layout run that shows it fixed. The table names the run. It records what
@@ -32,7 +31,7 @@ covers each finding, not its result, which stands in the run records.
      - serious
      - Each ready input enables a two-entry register slice at its port, and
        each registered ready has a two-entry skid buffer behind it.
-     - ``+test=stall``, ``+test=axi``
+     - ``+test=drain``, ``+test=registers``
    * - DR-2
      - With the count read at edge 3 and written at edge 5 or 6, bins A, B, A
        on three cycles count A once, and a noise input loses several percent
@@ -49,7 +48,7 @@ covers each finding, not its result, which stands in the run records.
      - A flag for an unsent average gates the fused drain. Stops run a
        drain-and-clear sweep, and a clear sweep runs after core reset and
        before the first RxMER average.
-     - ``+test=resets``, ``+test=stop``
+     - ``+test=resets``, ``+test=drain``, ``+test=rxmer`` (spectrum, RxMER, spectrum)
    * - DR-4
      - With samples valid every cycle both histogram ports are busy, so an
        AXI read of a count hangs or steals a cycle and loses a count.
@@ -64,7 +63,7 @@ covers each finding, not its result, which stands in the run records.
      - serious
      - A frame marker travels with the data from the window input, and a stop
        flushes the FFT with internal zero samples before the sweep.
-     - ``+test=stop``
+     - ``+test=drain``
    * - DR-6
      - RxMER started at subcarrier 2,000 with N = 4 gives the lower bins three
        symbols and the rest four, all reported as four.
@@ -80,7 +79,7 @@ covers each finding, not its result, which stands in the run records.
      - Cross-clock requests carry tags that either reset clears, an access in
        flight at core reset ends with SLVERR, and the tree latencies and
        minimum reset lengths are specified.
-     - ``+test=resets``, ``+test=axi``
+     - ``+test=resets``, ``+test=random_reset``
    * - DR-8
      - With samples every second cycle the lanes of a row arrive over 6
        cycles and lane 0 writes back after 8. Gaps can also put a read and a
@@ -128,14 +127,14 @@ covers each finding, not its result, which stands in the run records.
        two averages.
      - minor
      - One FIFO entry is kept for last beats.
-     - ``+test=stall``, a stall across the end of an average
+     - ``+test=drain``, a stall across the end of an average
    * - DR-15
      - Exponents such as 512 in W4096 need cos = sin = 1/sqrt(2), which a
        table of one octant without its edge lacks. W512 and W64 have the same
        gap.
      - minor
      - The octant edge takes the W8 constant.
-     - ``+test=averages``, full-scale tones at the affected bins against the
+     - ``+test=overflow``, the edge and impulse cases bit-exact against the
        model
    * - DR-16
      - I = Q = 32,752 rotated by W8 gives about 46,317, beyond 16 bits.
@@ -160,7 +159,7 @@ covers each finding, not its result, which stands in the run records.
      - serious
      - Drain-and-clear sweeps wait while the FIFO is full and never drop.
        Only the fused drain drops.
-     - ``+test=rxmer``, ``+test=stop``, with the DMA at one beat per 4 cycles
+     - ``+test=rxmer``, ``+test=drain``, with the DMA at one beat per 4 cycles
    * - R2-3
      - RxMER averages 256 symbols and the demodulator stops after 100. A mode
        change waits for an average boundary that never comes, and only a core
@@ -169,7 +168,7 @@ covers each finding, not its result, which stands in the run records.
      - A stop ends either mode without further input. It sends the unsent
        part of the last finished average, discards the unfinished one and
        clears the banks, and then a pending mode change starts.
-     - ``+test=stop``, with the source quiet in mid-average
+     - ``+test=drain``, with the source quiet in mid-average
    * - R2-4
      - With one-spectrum averages and a 5,000-cycle DMA stall, the last beat
        of average A takes the kept entry and the last beat of B finds no room,
@@ -179,4 +178,4 @@ covers each finding, not its result, which stands in the run records.
      - Last beats that find no room are counted, and one marker beat with
        ``result_last`` is sent for each when room returns, before any beat of
        a later average.
-     - ``+test=stall``, a stall across several averages
+     - ``+test=drain``, a stall across several averages
