@@ -113,8 +113,7 @@ Pipelines and latencies
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The bounds in the table are part of the specification and are checked by RTL
-assertions where marked. The depths marked "to be measured" are read from the
-RTL at RTL freeze and entered here.
+assertions where marked. The other depths are those of the RTL as it stands and change with it.
 
 .. list-table::
    :header-rows: 1
@@ -124,14 +123,14 @@ RTL at RTL freeze and entered here.
      - Cycles
      - Status
    * - Sample pin to window multiplier input
-     - to be measured
-     -
+     - 1
+     - pin register
    * - Window multiply and rounding
-     - to be measured
-     - 12x16 multiply in 2 stages
+     - 4
+     - coefficient select, carry-save product, 28-bit add, output
    * - FFT input to output, in valid samples beyond the 4,095 of the delay
        lines
-     - to be measured
+     - 32, then 2 cycles
      - pipeline registers of 12 stages and 11 rotations
    * - Butterfly, 17-bit sum, shift and clamp
      - 1
@@ -140,11 +139,11 @@ RTL at RTL freeze and entered here.
      - 3
      - planned
    * - W8 constant multiply
-     - to be measured
-     -
+     - 3
+     - pre-add, constant products, round and clamp
    * - Magnitude
-     - to be measured
-     - 16x16 squares in 2 stages
+     - 4
+     - 8x8 partial products, squares, sum, shift and clamp
    * - Bin write-back after acceptance by the accumulator
      - at most 6
      - assertion
@@ -155,11 +154,11 @@ RTL at RTL freeze and entered here.
      - at most 1
      - assertion
    * - Accumulator acceptance to ``result_valid``
-     - to be measured
-     -
+     - 7
+     - result FIFO at 5, output slice, with the FIFO empty
    * - RxMER pin to acceptance by the accumulator
-     - to be measured
-     -
+     - 2 or more
+     - pin register, skid buffer, one pop per two cycles
    * - Histogram sample to count write-back
      - at most 5
      - assertion
@@ -583,8 +582,8 @@ Scan and clock gating
 
 Scan is full. Every flop becomes a scan flop, and 8 chains are stitched by
 location within one clock domain each, chains 0 to 6 on ``clk_core`` and
-chain 7 on ``clk_axi``, so no chain needs a lockup latch. The chain lengths
-are to be measured after scan insertion. Shift runs at 200 MHz with both
+chain 7 on ``clk_axi``, so no chain needs a lockup latch. Chains 0 to 6 hold
+1,726 flops each and chain 7 holds 456 in the first placed run. Shift runs at 200 MHz with both
 clocks at 5.0 ns. The mode ``shift`` holds ``scan_en`` and ``scan_mode`` at 1
 by case analysis, and the mode ``func`` holds them at 0. In the RTL
 ``scan_in`` and ``scan_en`` are unread and ``scan_out`` is 0.
