@@ -112,6 +112,37 @@ def impulse_case(rng):
     return frames
 
 
+def clamp_case(rng):
+    # Each impulse grows past full scale in the unshifted stages 1 to 6, but
+    # its angle keeps it clear of the limits until the group 2 twiddle, so
+    # that rotation is the only one to clamp. Stages 7 to 12 shift, so
+    # nothing clamps after it.
+    impulses = [(2061, 1784, 1858), (2053, 1700, -1931), (2054, 1935, 1016), (2083, -2039, 1339)]
+    frames = []
+    for position, value_i, value_q in impulses:
+        samples_i = np.zeros(N, dtype=np.int64)
+        samples_q = np.zeros(N, dtype=np.int64)
+        samples_i[position] = value_i
+        samples_q[position] = value_q
+        frames.append((samples_i, samples_q))
+    return frames
+
+
+def clamp_steps(samples_i, samples_q, coef, shifts, table):
+    """Names of the FFT steps that clamp a value of one frame."""
+    re, im = model.window(samples_i, samples_q, coef)
+    steps = []
+    for stage, (half_span, kind, points, exponent) in enumerate(model.fft_plan(), start=1):
+        re, im, flag = model.butterfly_stage(re, im, half_span, (shifts >> (stage - 1)) & 1)
+        if flag:
+            steps.append(f"stage {stage}")
+        step_table = table if points == model.FFT_POINTS else model.octant_table(points)
+        re, im, flag = model.rotate(re, im, kind, points, exponent, step_table)
+        if flag:
+            steps.append(f"{kind} after stage {stage}")
+    return steps
+
+
 def hist_case(rng):
     frames = []
 
@@ -157,6 +188,7 @@ SPECTRUM_CASES = [
     ("edge", edge_case, 0xFFF, 7, 14),
     ("impulse", impulse_case, 0x000, 6, 17),
     ("hist", hist_case, 0xDF7, 12, 15),
+    ("clamp", clamp_case, 0xFC0, 0, 18),
 ]
 
 
@@ -223,6 +255,9 @@ def main():
     for name, build, shifts, mag_shift, seed in SPECTRUM_CASES:
         frames = build(np.random.default_rng(seed))
         write_spectrum_case(name, frames, shifts, mag_shift, coef, table)
+    for samples_i, samples_q in clamp_case(None):
+        steps = clamp_steps(samples_i, samples_q, coef, 0xFC0, table)
+        assert steps == ["twiddle after stage 6"], steps
     write_rxmer_case(np.random.default_rng(16))
     size = sum(path.stat().st_size for path in CASES.rglob("*.hex"))
     print(f"done: {size / 1e6:.2f} MB in {time.perf_counter() - begin:.1f} s")

@@ -404,8 +404,10 @@ module pnm_tb;
       int first;
       int bad;
       $readmemh({case_root, "/twiddle.hex"}, twiddle);
+
+      // Write from the top entry down, so that each odd entry is written before its even neighbour
       first = u_axi.write_posted;
-      for (int r = 0; r < 512; r++)
+      for (int r = 511; r >= 0; r--)
         void'(u_axi.post_write(TWIDDLE_BASE + 16'(4 * r), twiddle[r]));
       u_axi.wait_idle();
       bad = 0;
@@ -414,12 +416,21 @@ module pnm_tb;
           bad++;
       if (bad != 0)
         fail($sformatf("twiddle load: %0d of 512 writes not OKAY", bad));
-      for (int j = 0; j < 4; j++) begin
-        int r;
-        r = random_range(0, 511);
-        expect_read(TWIDDLE_BASE + 16'(4 * r), twiddle[r], 32'hFFFF_FFFF, "twiddle read-back");
-      end
-      note("twiddle loaded");
+
+      // Read back every entry
+      first = u_axi.read_posted;
+      for (int r = 0; r < 512; r++)
+        void'(u_axi.post_read(TWIDDLE_BASE + 16'(4 * r)));
+      u_axi.wait_idle();
+      bad = 0;
+      for (int r = 0; r < 512; r++)
+        if (u_axi.read_resp[(first + r) % 4096] != RESP_OKAY || u_axi.read_data[(first + r) % 4096] != twiddle[r]) begin
+          if (bad < 4)
+            fail($sformatf("twiddle read-back: entry %0d is %s %h, loaded %h", r,
+                           resp_name(u_axi.read_resp[(first + r) % 4096]), u_axi.read_data[(first + r) % 4096], twiddle[r]));
+          bad++;
+        end
+      note("twiddle loaded and read back");
     endtask
 
     static task load_rams();
@@ -1239,8 +1250,17 @@ module pnm_tb;
       u_axi.bready_mode = 0;
       u_axi.rready_mode = 0;
 
-      // Twiddle entries are refused while a capture runs; window words are not
+      // Neighbouring twiddle entries share a RAM row, so each write must leave the other alone
       axi_write(TWIDDLE_BASE + 16'd20, 32'h1111_2222, RESP_OKAY, "twiddle write while stopped");
+      axi_write(TWIDDLE_BASE + 16'd16, 32'h5555_AAAA, RESP_OKAY, "twiddle write while stopped");
+      axi_write(TWIDDLE_BASE + 16'd28, 32'h0F0F_F0F0, RESP_OKAY, "twiddle write while stopped");
+      expect_read(TWIDDLE_BASE + 16'd16, 32'h5555_AAAA, 32'hFFFF_FFFF, "even twiddle entry after its neighbour");
+      expect_read(TWIDDLE_BASE + 16'd20, 32'h1111_2222, 32'hFFFF_FFFF, "odd twiddle entry after its neighbour");
+      axi_write(TWIDDLE_BASE + 16'd24, 32'hA5A5_5A5A, RESP_OKAY, "twiddle write while stopped");
+      expect_read(TWIDDLE_BASE + 16'd24, 32'hA5A5_5A5A, 32'hFFFF_FFFF, "even twiddle entry written last");
+      expect_read(TWIDDLE_BASE + 16'd28, 32'h0F0F_F0F0, 32'hFFFF_FFFF, "odd twiddle entry written first");
+
+      // Twiddle entries are refused while a capture runs; window words are not
       write_ok(REG_IRQ_ENABLE, IRQ_STOPPED);
       write_ok(REG_IRQ_STATUS, 32'hF);
       start_capture(CTRL_RUN, 1'b0, "twiddle while busy");
@@ -1634,20 +1654,84 @@ module pnm_tb;
       end
     endtask
 
-    static task overflow_case(input string name, input int marked);
+    // OVERFLOW_COUNT must rise over a capture whose frames clamp and stay put over one whose frames do not
+    static task overflow_capture(input int frames, input int first, input int gaps, input string what);
+      logic [31:0] start_count;
+      logic [31:0] end_count;
+      logic clamps;
+      clamps = frames_overflow(first, frames);
+      read_ok(REG_OVERFLOW_COUNT, start_count);
+      spectrum_capture(1, frames, first, gaps, what);
+      read_ok(REG_OVERFLOW_COUNT, end_count);
+      if (clamps && end_count == start_count)
+        fail($sformatf("%s: OVERFLOW_COUNT stayed at %0d over frames that clamp", what, start_count));
+      if (!clamps && end_count != start_count)
+        fail($sformatf("%s: OVERFLOW_COUNT moved from %0d to %0d over frames without a clamp", what, start_count, end_count));
+    endtask
+
+    static task overflow_case(input string name, input int marked, input logic each);
       load_case(name);
       if (marked >= 0 && case_config[3][0] != marked[0])
         fail($sformatf("case %s: config.hex overflow flag %0d, expected %0d", name, case_config[3][0], marked));
-      spectrum_capture(1, case_frames, 0, 0, {"case ", name});
+      if (each)
+        for (int f = 0; f < case_frames; f++)
+          overflow_capture(1, f, 0, $sformatf("case %s frame %0d", name, f));
+      else
+        overflow_capture(case_frames, 0, 0, {"case ", name});
+    endtask
+
+    // One full-scale frame and part of the next, stopped, which leaves clamping data in the pipeline
+    static task clamping_capture(input string what);
+      int averages;
+      load_case("fullscale");
+      write_ok(REG_AVERAGE, 32'd0);
+      write_ok(REG_IRQ_STATUS, 32'hF);
+      start_capture(CTRL_RUN, 1'b0, what);
+      averages = expect_spectrum(1, 1, 3);
+      u_source.start_frames(3, 1, 0, 1, 2500);
+      u_source.wait_idle(2 * 4096 + 2000, what);
+      stop_capture(60000, what);
+      u_dma.wait_done(40000, what);
+      finish_capture(averages, 1'b1, what);
+    endtask
+
+    // Data left in the pipeline by a stop belongs to no frame, so the captures after it must not count its clamps
+    static task stale_clamp(input int gaps, input string what);
+      logic [31:0] start_count;
+      logic [31:0] end_count;
+      clamping_capture({what, ": clamping capture"});
+      load_case("impulse");
+      overflow_capture(2, 6, gaps, {what, ": clean capture"});
+
+      // Captures of 1 to 8 zero samples end with no complete frame and so without a flush, and
+      // each leaves the stale data at another place in the pipeline for the next start
+      clamping_capture({what, ": clamping capture"});
+      load_case("impulse");
+      read_ok(REG_OVERFLOW_COUNT, start_count);
+      for (int length = 1; length <= 8; length++) begin
+        write_ok(REG_IRQ_STATUS, 32'hF);
+        start_capture(CTRL_RUN, 1'b0, {what, ": short capture"});
+        u_source.start_frames(0, 0, gaps, 1, length);
+        u_source.wait_idle(100, {what, ": short capture"});
+        cycles(40);
+        stop_capture(20000, {what, ": short capture"});
+        finish_capture(0, 1'b0, $sformatf("%s: capture of %0d samples", what, length));
+      end
+      read_ok(REG_OVERFLOW_COUNT, end_count);
+      if (end_count != start_count)
+        fail($sformatf("%s: OVERFLOW_COUNT moved from %0d to %0d over captures without a frame", what, start_count, end_count));
     endtask
 
     static task test_overflow();
       startup();
       load_rams();
-      overflow_case("tones", 0);
-      overflow_case("edge", 0);
-      overflow_case("impulse", -1);
-      overflow_case("fullscale", 1);
+      overflow_case("tones", 0, 1'b0);
+      overflow_case("edge", 0, 1'b0);
+      overflow_case("impulse", -1, 1'b0);
+      overflow_case("fullscale", 1, 1'b0);
+      overflow_case("clamp", 1, 1'b1);
+      stale_clamp(1, "stale data, valid every other cycle");
+      stale_clamp(2, "stale data, random gaps");
     endtask
 
   endclass
