@@ -20,8 +20,10 @@ placement of the block in the chip in the integration notes. This document
 gives the design behind them, its floorplan, its clocking and its budgets.
 
 The transform length is set by ``FFT_POINTS`` in the package ``pnm_pkg``.
-Only 4,096 is implemented, and elaboration fails for any other value, because
-2,048 would change the macro map, the spectrum period and the RxMER passes.
+Only 4,096 is implemented. The FFT's stage structure and the macro map are
+drawn for it and do not read the parameter, so another value has no effect
+until they are redrawn. A 2,048-point transform would change the macro map,
+the spectrum period and the RxMER passes.
 
 Units
 -----
@@ -722,7 +724,16 @@ rounded up to whole rows. The width and the aspect then follow::
    width   38880 / 96 = 405 um      41710 / 96 = 434 um
    aspect  405 / 96 = 4.2           434 / 96 = 4.5
 
-The outline is fixed at RTL freeze from the synthesized cell area.
+The outline is fixed at RTL freeze from the synthesized cell area. The
+first synthesis at full size gave about 11,240 um2 of cells after the swap to
+scan flops, well above the estimate, so the floorplan script computes the
+height as the larger of 96 um and the height of a 4.5 to 1 outline::
+
+   (14604 + 11237) / 0.53 = 48757 um2
+   height  sqrt(48757 / 4.5) = 104.1 um, on whole rows 104.2 um
+   width   48757 / 104.2 = 467.9 um, aspect 4.49
+
+The lane under the macros is then about 18 um.
 
 Macro row
 ~~~~~~~~~
