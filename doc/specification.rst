@@ -926,8 +926,7 @@ Verification
 ------------
 
 The bit-exact reference model came before the RTL, and the self-checking
-testbench is written from the interface document by an engineer other than
-the RTL's author. Its workload run keeps samples valid every cycle through
+testbench is written from the interface document, not from the RTL. Its workload run keeps samples valid every cycle through
 several averages and then runs an RxMER burst with the demodulator offering a
 subcarrier every cycle. It prints ``FIGURE spectrum_cycles N``, the cycles per
 spectrum sustained over consecutive averages, and ``FIGURE rxmer_cycles N``,
