@@ -45,8 +45,11 @@ ci:
 	bash .ci/steps.sh
 
 # Full sign-off from a clean checkout
-signoff: place
+signoff: final views
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/pnm
+	bash checks/xprop.sh
+	bash checks/scan_shift.sh $(FLOW_BUILD_DIR)/8_final.odb
+	openroad -exit -no_init -db $(FLOW_BUILD_DIR)/8_final.odb checks/vt_share.tcl
 
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/signoff build/views

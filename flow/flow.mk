@@ -94,3 +94,4 @@ picture: $(FLOW_BUILD_DIR)/4_place.odb
 	PICTURE_ODB=$< PICTURE_DUMP=$(FLOW_BUILD_DIR)/4_place.boxes \
 	  openroad -exit -no_init $(FLOW_SCRIPTS)/layout_dump.tcl
 	python3 $(FLOW_SCRIPTS)/layout_picture.py $(FLOW_BUILD_DIR)/4_place.boxes $(FLOW_PICTURE)
+include $(CURDIR)/flow/backend.mk

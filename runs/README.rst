@@ -53,3 +53,12 @@ clocks unless the stage says otherwise.
      - not run
      - 11,637 um2 (80,434 cells)
      - ``placement.rst``
+   * - clock tree 1
+     - global routing; detailed routing unfinished
+     - -31.1 ps
+     - not reported
+     - -70.1 ps at FF
+     - 0
+     - not run
+     - not reported
+     - ``clock_tree.rst``

@@ -9,8 +9,8 @@ related_clocks = [["clk_core", "clk_axi"]]
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "build/flow/8_final.odb"
+gds = "build/flow/8_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,92 @@
+# Greisen-PNM back end targets
+
+BACKEND_MK = $(CURDIR)/flow/backend.mk
+VIEWS_DIR ?= $(CURDIR)/build/views
+BACKEND_SETTINGS = $(FLOW_SETTINGS) $(BACKEND_MK)
+
+# Routing runs on a fixed number of threads, so that its results repeat
+ROUTE_CORES = 8
+
+# Clock tree
+# BUFx12 throughout keeps the leaves' slew low at the slow corner. The AXI
+# tree is delayed in BUFx4 steps of about 25 ps to the core tree's insertion.
+export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+export CTS_BUFFERS = BUFx12_ASAP7_75t_L
+export CTS_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
+export CTS_BALANCE_STEP = 25
+
+# Routing
+# Setup reads worse on global-route parasitics than on the extracted layout,
+# so detailed routing starts at up to 35 ps of negative slack.
+export ROUTE_ADJUST_M2 = 0.5
+export ROUTE_ADJUST_M3 = 0.35
+export ROUTE_ADJUST_UPPER = 0.15
+export DETAILED_ROUTE_MIN_SLACK = -35
+
+# Fill
+export FINAL_FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
+
+$(eval $(call flow_stamp,cts,$(FLOW_BUILD_DIR)/4_place.odb $(FLOW_SDC) $(BACKEND_SETTINGS) \
+  $(FLOW_SCRIPTS)/cts.tcl))
+$(eval $(call flow_stamp,groute,$(FLOW_BUILD_DIR)/5_cts.odb $(FLOW_SDC) $(BACKEND_SETTINGS) \
+  $(FLOW_SCRIPTS)/route.tcl))
+$(eval $(call flow_stamp,route,$(FLOW_BUILD_DIR)/6_groute.odb $(FLOW_SDC) $(BACKEND_SETTINGS) \
+  $(FLOW_SCRIPTS)/route.tcl))
+$(eval $(call flow_stamp,final,$(FLOW_BUILD_DIR)/7_route.odb $(FLOW_SDC) $(BACKEND_SETTINGS) \
+  $(FLOW_SCRIPTS)/final.tcl))
+$(eval $(call flow_stamp,views,$(FLOW_BUILD_DIR)/8_final.odb $(FLOW_SDC) $(BACKEND_SETTINGS) \
+  $(FLOW_SCRIPTS)/views.tcl))
+
+.PHONY: cts groute route final views
+
+# Clock trees and repair
+cts: $(FLOW_BUILD_DIR)/5_cts.odb
+$(FLOW_BUILD_DIR)/5_cts.odb: $(FLOW_STAMPS)/cts.sha
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/cts.tcl RUN_LOG_NAME_STEM=5_cts
+
+# Global routing and repair
+groute: $(FLOW_BUILD_DIR)/6_groute.odb
+$(FLOW_BUILD_DIR)/6_groute.odb: $(FLOW_STAMPS)/groute.sha
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/route.tcl RUN_LOG_NAME_STEM=6_groute \
+	  ROUTE_STEP=global NUM_CORES=$(ROUTE_CORES)
+
+# Detailed routing
+route: $(FLOW_BUILD_DIR)/7_route.odb
+$(FLOW_BUILD_DIR)/7_route.odb: $(FLOW_STAMPS)/route.sha
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/route.tcl RUN_LOG_NAME_STEM=7_route \
+	  ROUTE_STEP=detailed NUM_CORES=$(ROUTE_CORES)
+
+# Fill, final database and GDS
+# The platform's KLayout merge reads 6_final.def from the results folder and
+# finds its LEFs relative to it, so the DEF is linked into a folder of its own.
+FINAL_GDS_DIR = $(FLOW_BUILD_DIR)/gds
+final: $(FLOW_BUILD_DIR)/8_final.gds
+$(FLOW_BUILD_DIR)/8_final.gds: $(FLOW_STAMPS)/final.sha
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/final.tcl RUN_LOG_NAME_STEM=8_final \
+	  NUM_CORES=$(ROUTE_CORES)
+	mkdir -p $(FINAL_GDS_DIR)
+	ln -sf ../8_final.def $(FINAL_GDS_DIR)/6_final.def
+	$(ORFS) do-klayout_tech do-klayout do-gds-merged RESULTS_DIR=$(FINAL_GDS_DIR) \
+	  GDS_MERGED_FILE=$@
+$(FLOW_BUILD_DIR)/8_final.odb $(FLOW_BUILD_DIR)/8_final.def $(FLOW_BUILD_DIR)/8_final.v: \
+  $(FLOW_BUILD_DIR)/8_final.gds
+
+# Hand-off views
+# Each corner's timing view is written in a session of its own. Its SDC has
+# no driving cell, since write_timing_model would count one into every arc.
+VIEW_CORNERS = slow fast
+VIEW_MODES = func shift
+views: $(FLOW_STAMPS)/views.done
+$(FLOW_STAMPS)/views.done: $(FLOW_STAMPS)/views.sha
+	mkdir -p $(VIEWS_DIR)
+	sed '/set_driving_cell/d' $(CURDIR)/flow/pnm_func.sdc > $(VIEWS_DIR)/pnm_model.sdc
+	$(foreach corner,$(VIEW_CORNERS),$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/views.tcl \
+	  RUN_LOG_NAME_STEM=9_views_$(corner) CORNERS=$(corner) VIEW_CORNER=$(corner) \
+	  VIEW_SDC=$(VIEWS_DIR)/pnm_model.sdc VIEWS_DIR=$(VIEWS_DIR) &&) true
+	$(foreach mode,$(VIEW_MODES),$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/views.tcl \
+	  RUN_LOG_NAME_STEM=9_views_$(mode) VIEW_MODE=$(mode) \
+	  VIEW_SDC=$(CURDIR)/flow/pnm_$(mode).sdc VIEWS_DIR=$(VIEWS_DIR) &&) true
+	cp $(FLOW_BUILD_DIR)/8_final.v $(VIEWS_DIR)/pnm.v
+	cp $(FLOW_BUILD_DIR)/8_final.gds $(VIEWS_DIR)/pnm.gds
+	rm -f $(VIEWS_DIR)/pnm_model.sdc
+	touch $@
