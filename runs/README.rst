@@ -54,7 +54,7 @@ clocks unless the stage says otherwise.
      - 11,637 um2 (80,434 cells)
      - ``placement.rst``
    * - clock tree 1
-     - global routing; detailed routing unfinished
+     - global routing; detailed routing stopped after 3 passes (1,058 violations)
      - -31.1 ps
      - not reported
      - -70.1 ps at FF

@@ -6,9 +6,11 @@ The clock trees were built on a copy of the second placement's database
 leaf buffer of the register tree, with BUFx12 buffers, clusters of up to 30
 registers within 80 um, and ``clk_axi`` delayed at its root to the core
 tree's insertion. Timing was repaired after the tree with the SDC sourced
-again, then the design was routed globally. Detailed routing was started and
-had not finished when this record was written, so no routed database, GDS,
-DRC count or sign-off run exists yet.
+again, then the design was routed globally. Detailed routing was started
+from the global route and ended without a result after its third pass
+(router violations 18,941, then 1,862, then 1,058; peak memory 34 GB, about
+47 minutes), when the process that ran it was stopped. No routed database,
+GDS, DRC count or sign-off run exists yet.
 
 .. code-block:: text
 
