@@ -14,6 +14,13 @@ export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
 export CTS_BUFFERS = BUFx12_ASAP7_75t_L
 export CTS_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
 export CTS_BALANCE_STEP = 25
+# Gates with more registers than this are cloned by location ahead of the tree
+export CTS_GATE_MAX_FANOUT ?= 32
+export CTS_GATE_CELL ?= ICGx4_ASAP7_75t_L
+# The SRAM clock pins are fed this many buffers above the nearest register leaf
+export CTS_SRAM_TAP_LEVEL ?= 1
+# Further options to the tree builder
+export CTS_EXTRA_ARGS ?=
 
 # Routing
 # Setup reads worse on global-route parasitics than on the extracted layout,
@@ -22,27 +29,38 @@ export ROUTE_ADJUST_M2 = 0.5
 export ROUTE_ADJUST_M3 = 0.35
 export ROUTE_ADJUST_UPPER = 0.15
 export DETAILED_ROUTE_MIN_SLACK = -35
+# Hold margin of the routed ECO, on extracted parasitics at the fast corner
+export ECO_HOLD_MARGIN = 5
 
 # Fill
 export FINAL_FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
 
-$(eval $(call flow_stamp,cts,$(FLOW_BUILD_DIR)/4_place.odb $(FLOW_SDC) $(BACKEND_SETTINGS) \
-  $(FLOW_SCRIPTS)/cts.tcl))
+$(eval $(call flow_stamp,cts_tree,$(FLOW_BUILD_DIR)/4_place.odb $(FLOW_SDC) $(BACKEND_SETTINGS) \
+  $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_gates.tcl $(FLOW_SCRIPTS)/tree_report.tcl))
+$(eval $(call flow_stamp,cts,$(FLOW_BUILD_DIR)/5_1_cts.odb $(FLOW_SDC) $(BACKEND_SETTINGS) \
+  $(FLOW_SCRIPTS)/cts_repair.tcl $(FLOW_SCRIPTS)/tree_report.tcl))
 $(eval $(call flow_stamp,groute,$(FLOW_BUILD_DIR)/5_cts.odb $(FLOW_SDC) $(BACKEND_SETTINGS) \
   $(FLOW_SCRIPTS)/route.tcl))
 $(eval $(call flow_stamp,route,$(FLOW_BUILD_DIR)/6_groute.odb $(FLOW_SDC) $(BACKEND_SETTINGS) \
   $(FLOW_SCRIPTS)/route.tcl))
-$(eval $(call flow_stamp,final,$(FLOW_BUILD_DIR)/7_route.odb $(FLOW_SDC) $(BACKEND_SETTINGS) \
+$(eval $(call flow_stamp,eco,$(FLOW_BUILD_DIR)/7_route.odb $(FLOW_SDC) $(BACKEND_SETTINGS) \
+  $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/tree_report.tcl))
+$(eval $(call flow_stamp,final,$(FLOW_BUILD_DIR)/7_eco.odb $(FLOW_SDC) $(BACKEND_SETTINGS) \
   $(FLOW_SCRIPTS)/final.tcl))
 $(eval $(call flow_stamp,views,$(FLOW_BUILD_DIR)/8_final.odb $(FLOW_SDC) $(BACKEND_SETTINGS) \
   $(FLOW_SCRIPTS)/views.tcl))
 
-.PHONY: cts groute route final views
+.PHONY: cts_tree cts groute route eco final views
 
-# Clock trees and repair
+# Clock trees
+cts_tree: $(FLOW_BUILD_DIR)/5_1_cts.odb
+$(FLOW_BUILD_DIR)/5_1_cts.odb: $(FLOW_STAMPS)/cts_tree.sha
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/cts.tcl RUN_LOG_NAME_STEM=5_1_cts
+
+# Repair after the tree
 cts: $(FLOW_BUILD_DIR)/5_cts.odb
 $(FLOW_BUILD_DIR)/5_cts.odb: $(FLOW_STAMPS)/cts.sha
-	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/cts.tcl RUN_LOG_NAME_STEM=5_cts
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/cts_repair.tcl RUN_LOG_NAME_STEM=5_2_cts_repair
 
 # Global routing and repair
 groute: $(FLOW_BUILD_DIR)/6_groute.odb
@@ -55,6 +73,12 @@ route: $(FLOW_BUILD_DIR)/7_route.odb
 $(FLOW_BUILD_DIR)/7_route.odb: $(FLOW_STAMPS)/route.sha
 	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/route.tcl RUN_LOG_NAME_STEM=7_route \
 	  ROUTE_STEP=detailed NUM_CORES=$(ROUTE_CORES)
+
+# Timing ECO on the extracted layout
+eco: $(FLOW_BUILD_DIR)/7_eco.odb
+$(FLOW_BUILD_DIR)/7_eco.odb: $(FLOW_STAMPS)/eco.sha
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+	  NUM_CORES=$(ROUTE_CORES)
 
 # Fill, final database and GDS
 # The platform's KLayout merge reads 6_final.def from the results folder and

@@ -1,4 +1,4 @@
-# Clock tree
+# Clock tree: gate cloning, both trees, SRAM leaves and the AXI delay
 
 source $::env(FLOW_SCRIPTS_DIR)/load.tcl
 load_stage 4_place.odb $::env(SDC_FILE)
@@ -11,6 +11,13 @@ set block [ord::get_db_block]
 # The platform estimates clock wires at 51 ohm/um, nearly three times the
 # 19 ohm/um of the M5 wires that carry the tree.
 set_wire_rc -clock -layer M5
+
+# Clone the large clock gates
+# See clock_gates.tcl: the FFT's pipeline enable alone gates 4,682
+# registers through one gate, which set the tree's insertion.
+source $::env(FLOW_SCRIPTS_DIR)/clock_gates.tcl
+clone_clock_gates $::env(CTS_GATE_MAX_FANOUT) $::env(CTS_GATE_CELL)
+detailed_placement
 
 # Take the SRAM clock pins off their nets
 # The tree builder would put every macro on a macro tree of its own, clocked
@@ -31,13 +38,16 @@ puts "Disconnected [llength $sram_clock_pins] SRAM clock pins"
 
 # Build both trees
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets {*}$::env(CTS_EXTRA_ARGS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Hang each SRAM clock pin on a buffer of its own
-# The new buffer copies the register leaf nearest the pin and shares that
-# leaf's input net, so the pin is clocked with the flops beside it.
+# The new buffer copies the register leaf nearest the pin and is fed from
+# the tree CTS_SRAM_TAP_LEVEL buffers above that leaf. The macros need 50 ps
+# of hold on every input, so their clock comes early: that gives the hold
+# margin for free, costs the paths into the macro the same amount of setup,
+# and gives it to the macro's read paths, whose data is registered at once.
 proc register_leaves { net } {
   set leaves {}
   set pending [list $net]
@@ -93,6 +103,19 @@ foreach entry $sram_clock_pins {
   foreach leaf_iterm [$nearest getITerms] {
     if { [$leaf_iterm isInputSignal] } {
       set leaf_input [$leaf_iterm getNet]
+    }
+  }
+  # Climb CTS_SRAM_TAP_LEVEL buffers up the tree from the leaf, so the pin
+  # is clocked about that many buffer delays before the flops beside it.
+  for { set level 0 } { $level < $::env(CTS_SRAM_TAP_LEVEL) } { incr level } {
+    set driver [$leaf_input getFirstOutput]
+    if { $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      break
+    }
+    foreach driver_iterm [[$driver getInst] getITerms] {
+      if { [$driver_iterm isInputSignal] } {
+        set leaf_input [$driver_iterm getNet]
+      }
     }
   }
   set master [$nearest getMaster]
@@ -158,94 +181,14 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
-# Report before repair
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-
-# Repair setup in the functional mode
-# The SDC holds the test controls low here. Freed, they would put the scan
-# enable's fanout on a 941 ps path that only shifts at 5 ns.
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
-  -repair_tns $::env(TNS_END_PERCENT) -verbose
-
-# Repair hold with the test controls free
-# Hold does not depend on the period, so the shift paths are repaired in the
-# same pass. The fast corner binds, and the margin covers the step from
-# placement to extracted parasitics.
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports scan_mode]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports scan_mode]
-
-# Legalize
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-
-# Report the tree
-# Each register's arrival is midway between its early and late arrival, as
-# sign-off takes it. Port registers are those that a port's path starts or
-# ends at.
-set port_registers {}
-set inputs {}
-foreach port [all_inputs -no_clocks] {
-  if { [get_name $port] ni {scan_en scan_mode} } {
-    lappend inputs $port
-  }
-}
-foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-  dict set port_registers [get_name [get_cells -of_objects [get_property $path endpoint]]] 1
-}
-foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-  dict set port_registers [get_name [get_cells -of_objects [get_property $path startpoint]]] 1
-}
-foreach clock {clk_core clk_axi} {
-  lassign [::clock_arrival::measure $clock] name pins means
-  foreach corner {slow fast} {
-    set arrivals {}
-    set port_spread 0
-    dict for {pin corners} $pins {
-      set arrival [expr {[dict get $corners $corner] * 1e12}]
-      lappend arrivals $arrival
-      if { [dict exists $port_registers [get_name [get_cells -of_objects $pin]]] } {
-        set port_spread [expr {max($port_spread, abs($arrival - [dict get $means $corner] * 1e12))}]
-      }
-    }
-    puts [format "Clock %s %s: %d registers, arrival mean %.1f min %.1f max %.1f ps, port registers within %.1f ps of the mean" \
-      $clock $corner [llength $arrivals] [expr {[dict get $means $corner] * 1e12}] \
-      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $port_spread]
-  }
-}
-foreach entry $sram_clock_pins {
-  set iterm [lindex $entry 0]
-  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk_core]
-  puts [format "SRAM clock %s: arrival slow %.1f fast %.1f ps, slew %.1f ps" [get_full_name $pin] \
-    [expr {[dict get $arrival slow] * 1e12}] [expr {[dict get $arrival fast] * 1e12}] \
-    [get_property $pin slew_max_rise]]
-}
+# Report the tree before repair
+source $::env(FLOW_SCRIPTS_DIR)/tree_report.tcl
+report_tree_figures
+report_slack_figures
 report_clock_skew -setup
 report_clock_skew -hold
-
-# Report timing
-report_design_area
-foreach corner {slow fast} {
-  foreach {check delay} {setup max hold min} {
-    set slacks {}
-    foreach path [find_timing_paths -path_delay $delay -corner $corner] {
-      lappend slacks [get_property $path slack]
-    }
-    puts [format "Worst %s slack %s: %.1f ps" $check $corner [tcl::mathfunc::min {*}$slacks]]
-  }
-}
-report_tns
-report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1
-report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 1
 
 # Connect the new cells' supplies
 global_connect
 
-save_stage 5_cts.odb
+save_stage 5_1_cts.odb

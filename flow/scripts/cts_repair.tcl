@@ -1,0 +1,60 @@
+# Timing repair after the clock tree
+
+source $::env(FLOW_SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_SCRIPTS_DIR)/tree_report.tcl
+
+# Read the SDC for the built tree
+# Port delays count from the registers' mean arrival, so repair sees the
+# budgets that sign-off judges.
+set ::clock_tree_built 1
+load_stage 5_1_cts.odb
+source $::env(FASTROUTE_TCL)
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+set_dont_use $::env(PLACE_DONT_USE)
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Repair setup in the functional mode
+# The SDC holds the test controls low here. Freed, they would put the scan
+# enable's fanout on a 941 ps path that only shifts at 5 ns.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
+  -repair_tns $::env(TNS_END_PERCENT) -verbose
+
+# Repair hold with the test controls free
+# Hold does not depend on the period, so the shift paths are repaired in the
+# same pass. The fast corner binds, and the margin covers the step from
+# placement to extracted parasitics. The hold cells (HB1 to HB4), which the
+# platform bars with every *xp* cell, give more delay for their area than a
+# chain of buffers.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
+# Legalize
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report the tree and timing
+report_tree_figures
+report_clock_skew -setup
+report_clock_skew -hold
+report_design_area
+report_slack_figures
+report_tns
+report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 1
+
+# Connect the new cells' supplies
+global_connect
+
+save_stage 5_cts.odb
