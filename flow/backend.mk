@@ -19,16 +19,20 @@ export CTS_GATE_MAX_FANOUT ?= 32
 export CTS_GATE_CELL ?= ICGx4_ASAP7_75t_L
 # The SRAM clock pins are fed this many buffers above the nearest register leaf
 export CTS_SRAM_TAP_LEVEL ?= 1
+# Hold margin of the repair after the tree, for the step from placement to
+# extracted parasitics (the routed ECO mends what is left)
+export CTS_HOLD_MARGIN = 10
 # Further options to the tree builder
 export CTS_EXTRA_ARGS ?=
 
 # Routing
-# Setup reads worse on global-route parasitics than on the extracted layout,
-# so detailed routing starts at up to 35 ps of negative slack.
+# Detailed routing starts at up to 45 ps of negative setup slack on
+# global-route parasitics. What is left on the extracted layout goes to the
+# routed ECO.
 export ROUTE_ADJUST_M2 = 0.5
 export ROUTE_ADJUST_M3 = 0.35
 export ROUTE_ADJUST_UPPER = 0.15
-export DETAILED_ROUTE_MIN_SLACK = -35
+export DETAILED_ROUTE_MIN_SLACK = -45
 # Hold margin of the routed ECO, on extracted parasitics at the fast corner
 export ECO_HOLD_MARGIN = 5
 
@@ -36,15 +40,15 @@ export ECO_HOLD_MARGIN = 5
 export FINAL_FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
 
 $(eval $(call flow_stamp,cts_tree,$(FLOW_BUILD_DIR)/4_place.odb $(FLOW_SDC) $(BACKEND_SETTINGS) \
-  $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_gates.tcl $(FLOW_SCRIPTS)/tree_report.tcl))
+  $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_gates.tcl $(FLOW_SCRIPTS)/scan_reorder.tcl $(FLOW_SCRIPTS)/tree_report.tcl))
 $(eval $(call flow_stamp,cts,$(FLOW_BUILD_DIR)/5_1_cts.odb $(FLOW_SDC) $(BACKEND_SETTINGS) \
-  $(FLOW_SCRIPTS)/cts_repair.tcl $(FLOW_SCRIPTS)/tree_report.tcl))
+  $(FLOW_SCRIPTS)/cts_repair.tcl $(FLOW_SCRIPTS)/scan_reorder.tcl $(FLOW_SCRIPTS)/tree_report.tcl))
 $(eval $(call flow_stamp,groute,$(FLOW_BUILD_DIR)/5_cts.odb $(FLOW_SDC) $(BACKEND_SETTINGS) \
   $(FLOW_SCRIPTS)/route.tcl))
 $(eval $(call flow_stamp,route,$(FLOW_BUILD_DIR)/6_groute.odb $(FLOW_SDC) $(BACKEND_SETTINGS) \
   $(FLOW_SCRIPTS)/route.tcl))
 $(eval $(call flow_stamp,eco,$(FLOW_BUILD_DIR)/7_route.odb $(FLOW_SDC) $(BACKEND_SETTINGS) \
-  $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/tree_report.tcl))
+  $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/scan_reorder.tcl $(FLOW_SCRIPTS)/tree_report.tcl))
 $(eval $(call flow_stamp,final,$(FLOW_BUILD_DIR)/7_eco.odb $(FLOW_SDC) $(BACKEND_SETTINGS) \
   $(FLOW_SCRIPTS)/final.tcl))
 $(eval $(call flow_stamp,views,$(FLOW_BUILD_DIR)/8_final.odb $(FLOW_SDC) $(BACKEND_SETTINGS) \

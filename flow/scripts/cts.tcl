@@ -148,6 +148,11 @@ foreach entry $sram_clock_pins {
 detailed_placement
 estimate_parasitics -placement
 
+# Reorder the scan chains by leaf net
+source $::env(FLOW_SCRIPTS_DIR)/scan_reorder.tcl
+reorder_scan_chains [expr {$::env(SCAN_CHAINS_CORE) + $::env(SCAN_CHAINS_AXI)}]
+estimate_parasitics -placement
+
 # Delay the AXI tree to the core tree's insertion
 # clk_axi reaches fewer registers on a shorter tree. Buffers at its root bring
 # its mean arrival at the slow corner to within half a buffer of clk_core's.

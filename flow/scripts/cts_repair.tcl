@@ -26,18 +26,16 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -repair_tns $::env(TNS_END_PERCENT) -verbose
 
-# Repair hold with the test controls free
-# Hold does not depend on the period, so the shift paths are repaired in the
-# same pass. The fast corner binds, and the margin covers the step from
-# placement to extracted parasitics. The hold cells (HB1 to HB4), which the
+# Repair hold
+# Shift paths first, at their scan inputs only, then the functional paths
+# with the test controls held low. The hold cells (HB1 to HB4), which the
 # platform bars with every *xp* cell, give more delay for their area than a
-# chain of buffers.
+# chain of buffers. The fast corner binds, and the margin covers the step
+# from placement to extracted parasitics.
+source $::env(FLOW_SCRIPTS_DIR)/scan_reorder.tcl
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports scan_mode]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports scan_mode]
+repair_scan_hold [file join [file dirname $::env(SDC_FILE)] pnm_shift.sdc] $::env(SDC_FILE) $::env(CTS_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -verbose
 
 # Legalize
 detailed_placement

@@ -19,18 +19,16 @@ read_sdc $::env(SDC_FILE)
 report_slack_figures
 
 # Repair on extracted parasitics
-# Setup first, in the functional mode. Hold then runs with the test controls
-# free, so the shift paths are mended in the same pass, with the hold cells
-# the platform bars with every *xp* cell.
+# Setup first, in the functional mode. Shift paths are then mended at their
+# scan inputs, and the functional paths with the test controls held low,
+# with the hold cells that the platform bars with every *xp* cell.
+source $::env(FLOW_SCRIPTS_DIR)/scan_reorder.tcl
 global_route -start_incremental
 repair_design -slew_margin 0 -cap_margin 0
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports scan_mode]
+repair_scan_hold [file join [file dirname $::env(SDC_FILE)] pnm_shift.sdc] $::env(SDC_FILE) $::env(ECO_HOLD_MARGIN) 0
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports scan_mode]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
