@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 PYTHON ?= python3
 CONFIG = signoff/pnm.toml
 
-.PHONY: all model cases lint bench mutants coverage early checks ci signoff clean
+.PHONY: all model cases lint bench mutants coverage early checks ci signoff clock-tree-check clean
 
 all: bench place
 
@@ -44,12 +44,26 @@ checks:
 ci:
 	bash .ci/steps.sh
 
+# Clock trees of the final layout at the typical corner, in both modes
+# The SDC sets no clock-path slew limit, so the specification's 60 ps at TT
+# is applied to every pin of the trees.
+clock-tree-check: $(FLOW_BUILD_DIR)/8_final.gds
+	for mode in func shift; do \
+	  CLOCK_TREE_DB=$(FLOW_BUILD_DIR)/8_final.odb CLOCK_TREE_SPEF=$(FLOW_BUILD_DIR)/8_final.spef \
+	    CLOCK_TREE_SDC=flow/pnm_$$mode.sdc CLOCK_TREE_CORNER=typical CLOCK_TREE_SLEW_PS=60 \
+	    openroad -exit -no_init -threads 4 checks/clock_tree.tcl || exit 1; \
+	done
+
 # Full sign-off from a clean checkout
+# The command runs first and its verdict is kept, so the project's own
+# checks run on an open or failed sign-off too.
 signoff: final views
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/pnm
-	bash checks/xprop.sh
-	bash checks/scan_shift.sh $(FLOW_BUILD_DIR)/8_final.odb
-	openroad -exit -no_init -db $(FLOW_BUILD_DIR)/8_final.odb checks/vt_share.tcl
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/pnm; status=$$?; \
+	bash checks/xprop.sh || status=1; \
+	bash checks/scan_shift.sh $(FLOW_BUILD_DIR)/8_final.odb || status=1; \
+	openroad -exit -no_init -db $(FLOW_BUILD_DIR)/8_final.odb checks/vt_share.tcl || status=1; \
+	$(MAKE) --no-print-directory clock-tree-check || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/signoff build/views
