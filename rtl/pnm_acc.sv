@@ -72,7 +72,7 @@ module pnm_acc (
   logic [23:0]   spectrum_lane_value;
   logic          spectrum_lane_clear;
   logic          spectrum_sum_load;
-  logic [4:0]    spectrum_sum_select;
+  logic [4:0]    spectrum_sum_select_next;
   logic          spectrum_beat_load;
   logic [3:0]    spectrum_beat_select;
   logic          spectrum_beat_last;
@@ -88,7 +88,7 @@ module pnm_acc (
   logic [23:0]   rxmer_lane_value;
   logic          rxmer_lane_clear;
   logic          rxmer_sum_load;
-  logic [4:0]    rxmer_sum_select;
+  logic [4:0]    rxmer_sum_select_next;
 
   // requests of the sweep
   logic          sweep_read;
@@ -113,7 +113,7 @@ module pnm_acc (
   logic [23:0]   lane_value;
   logic          lane_clear;
   logic          sum_load;
-  logic [4:0]    sum_select;
+  logic [4:0]    sum_select_next;
   logic          beat_load;
   logic [3:0]    beat_select;
   logic          beat_last_in;
@@ -169,61 +169,61 @@ module pnm_acc (
   );
 
   pnm_acc_spectrum u_spectrum (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .capture        (spectrum_capture),
-    .start          (spectrum_start),
-    .average_last   (active_average),
-    .unsent_clear   (unsent_clear),
-    .pending_zero   (pending_zero),
-    .unsent         (unsent),
-    .mag_valid      (mag_valid),
-    .mag_power      (mag_power),
-    .mag_first      (mag_first),
-    .mag_last       (mag_last),
-    .win_frame_done (win_frame_done),
-    .read_request   (spectrum_read),
-    .read_bank      (spectrum_read_bank),
-    .read_row       (spectrum_read_row),
-    .write_request  (spectrum_write),
-    .write_bank     (spectrum_write_bank),
-    .write_row      (spectrum_write_row),
-    .lane_set       (spectrum_lane_set),
-    .lane_value     (spectrum_lane_value),
-    .lane_clear     (spectrum_lane_clear),
-    .sum_load       (spectrum_sum_load),
-    .sum_select     (spectrum_sum_select),
-    .beat_load      (spectrum_beat_load),
-    .beat_select    (spectrum_beat_select),
-    .beat_last      (spectrum_beat_last)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .capture         (spectrum_capture),
+    .start           (spectrum_start),
+    .average_last    (active_average),
+    .unsent_clear    (unsent_clear),
+    .pending_zero    (pending_zero),
+    .unsent          (unsent),
+    .mag_valid       (mag_valid),
+    .mag_power       (mag_power),
+    .mag_first       (mag_first),
+    .mag_last        (mag_last),
+    .win_frame_done  (win_frame_done),
+    .read_request    (spectrum_read),
+    .read_bank       (spectrum_read_bank),
+    .read_row        (spectrum_read_row),
+    .write_request   (spectrum_write),
+    .write_bank      (spectrum_write_bank),
+    .write_row       (spectrum_write_row),
+    .lane_set        (spectrum_lane_set),
+    .lane_value      (spectrum_lane_value),
+    .lane_clear      (spectrum_lane_clear),
+    .sum_load        (spectrum_sum_load),
+    .sum_select_next (spectrum_sum_select_next),
+    .beat_load       (spectrum_beat_load),
+    .beat_select     (spectrum_beat_select),
+    .beat_last       (spectrum_beat_last)
   );
 
   pnm_acc_rxmer u_rxmer (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .rxmer_valid   (rxmer_valid),
-    .rxmer_ready   (rxmer_ready),
-    .rxmer_index   (rxmer_index),
-    .rxmer_power   (rxmer_power),
-    .rxmer_last    (rxmer_last),
-    .capture       (rxmer_capture),
-    .hold          (rxmer_hold),
-    .resume        (rxmer_resume),
-    .pass          (active_pass),
-    .average_last  (active_average),
-    .average_end   (rxmer_average_end),
-    .idle          (rxmer_idle),
-    .read_request  (rxmer_read),
-    .read_bank     (rxmer_read_bank),
-    .read_row      (rxmer_read_row),
-    .write_request (rxmer_write),
-    .write_bank    (rxmer_write_bank),
-    .write_row     (rxmer_write_row),
-    .lane_set      (rxmer_lane_set),
-    .lane_value    (rxmer_lane_value),
-    .lane_clear    (rxmer_lane_clear),
-    .sum_load      (rxmer_sum_load),
-    .sum_select    (rxmer_sum_select)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .rxmer_valid     (rxmer_valid),
+    .rxmer_ready     (rxmer_ready),
+    .rxmer_index     (rxmer_index),
+    .rxmer_power     (rxmer_power),
+    .rxmer_last      (rxmer_last),
+    .capture         (rxmer_capture),
+    .hold            (rxmer_hold),
+    .resume          (rxmer_resume),
+    .pass            (active_pass),
+    .average_last    (active_average),
+    .average_end     (rxmer_average_end),
+    .idle            (rxmer_idle),
+    .read_request    (rxmer_read),
+    .read_bank       (rxmer_read_bank),
+    .read_row        (rxmer_read_row),
+    .write_request   (rxmer_write),
+    .write_bank      (rxmer_write_bank),
+    .write_row       (rxmer_write_row),
+    .lane_set        (rxmer_lane_set),
+    .lane_value      (rxmer_lane_value),
+    .lane_clear      (rxmer_lane_clear),
+    .sum_load        (rxmer_sum_load),
+    .sum_select_next (rxmer_sum_select_next)
   );
 
   pnm_acc_sweep u_sweep (
@@ -258,7 +258,7 @@ module pnm_acc (
   assign lane_value = spectrum_capture ? spectrum_lane_value : rxmer_lane_value;
   assign lane_clear = spectrum_lane_clear || rxmer_lane_clear;
   assign sum_load = spectrum_sum_load || rxmer_sum_load;
-  assign sum_select = ({5{spectrum_sum_load}} & spectrum_sum_select) | rxmer_sum_select;
+  assign sum_select_next = spectrum_sum_select_next | rxmer_sum_select_next;
 
   assign beat_load = spectrum_beat_load || sweep_beat_load;
   assign beat_select = ({4{spectrum_beat_load}} & spectrum_beat_select) | sweep_beat_select;
@@ -277,7 +277,7 @@ module pnm_acc (
     .lane_value        (lane_value),
     .lane_clear        (lane_clear),
     .sum_load          (sum_load),
-    .sum_select        (sum_select),
+    .sum_select_next   (sum_select_next),
     .sum_clear         (sweep_sum_clear),
     .beat_load         (beat_load),
     .beat_select       (beat_select),

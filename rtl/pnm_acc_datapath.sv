@@ -19,7 +19,7 @@ module pnm_acc_datapath (
 
   // sum stage (select bits 0 to 3 pick a bank, bit 4 the previous sum, none gives zero)
   input  logic               sum_load,
-  input  logic [4:0]         sum_select,
+  input  logic [4:0]         sum_select_next,
   input  logic               sum_clear,
 
   // beat stage
@@ -44,9 +44,14 @@ module pnm_acc_datapath (
   logic [3:0]         read_pending;
   logic [3:0][127:0]  read_data_q;
   logic [3:0][23:0]   lane_q;
+  logic [3:0][4:0]    sum_select;
   logic [127:0]       sum_q;
   logic [127:0]       old_row;
   logic [127:0]       beat_row;
+  logic [3:0][23:0]   low_sum;
+  logic [3:0]         low_carry;
+  logic [3:0][7:0]    high_sum;
+  logic [3:0][7:0]    high_increment;
 
   // Load bank commands
   always_ff @(posedge clk) begin
@@ -99,23 +104,56 @@ module pnm_acc_datapath (
     end
   end
 
-  // Select the old row and the beat row
+  // Register the sum select, one copy per lane
+  // The engines decode the select a cycle early, so only a flop drives each
+  // lane of the row mux. The keep attribute stops synthesis from merging the
+  // four copies back into one.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sum_select <= '0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        sum_select[lane] <= sum_select_next;
+      end
+    end
+  end
+
+  // Select the old row, each lane from its own select copy
+  for (genvar lane = 0; lane < 4; lane++) begin : g_old_row
+    assign old_row[32 * lane +: 32] = ({32{sum_select[lane][4]}} & sum_q[32 * lane +: 32])
+                                    | ({32{sum_select[lane][0]}} & read_data_q[0][32 * lane +: 32])
+                                    | ({32{sum_select[lane][1]}} & read_data_q[1][32 * lane +: 32])
+                                    | ({32{sum_select[lane][2]}} & read_data_q[2][32 * lane +: 32])
+                                    | ({32{sum_select[lane][3]}} & read_data_q[3][32 * lane +: 32]);
+  end
+
+  // Select the beat row
   always_comb begin
-    old_row = {128{sum_select[4]}} & sum_q;
     beat_row = '0;
     for (int bank = 0; bank < 4; bank++) begin
-      old_row = old_row | ({128{sum_select[bank]}} & read_data_q[bank]);
       beat_row = beat_row | ({128{beat_select[bank]}} & read_data_q[bank]);
     end
   end
 
   // Add the lanes
+  // Add only the low 24 bits, since a lane value has no more. The upper byte
+  // is incremented in parallel and picked by the carry, which keeps the
+  // carry chain at 24 bits.
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      {low_carry[lane], low_sum[lane]} = {1'b0, old_row[32 * lane +: 24]} + {1'b0, lane_q[lane]};
+      high_increment[lane] = old_row[32 * lane + 24 +: 8] + 8'd1;
+      high_sum[lane] = low_carry[lane] ? high_increment[lane] : old_row[32 * lane + 24 +: 8];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (sum_clear) begin
       sum_q <= '0;
     end else if (sum_load) begin
       for (int lane = 0; lane < 4; lane++) begin
-        sum_q[32 * lane +: 32] <= old_row[32 * lane +: 32] + {8'd0, lane_q[lane]};
+        sum_q[32 * lane +: 32] <= {high_sum[lane], low_sum[lane]};
       end
     end
   end
@@ -142,7 +180,13 @@ module pnm_acc_datapath (
     !(read_request && write_request && read_bank == write_bank));
 
   a_sum_select: assert property (@(posedge clk) disable iff (!rst_n)
-    !sum_load || (sum_select & (sum_select - 5'd1)) == 5'd0);
+    !sum_load || (sum_select[0] & (sum_select[0] - 5'd1)) == 5'd0);
+
+  a_sum_select_idle: assert property (@(posedge clk) disable iff (!rst_n)
+    sum_load || sum_select[0] == 5'd0);
+
+  a_sum_select_copies: assert property (@(posedge clk) disable iff (!rst_n)
+    sum_select[1] == sum_select[0] && sum_select[2] == sum_select[0] && sum_select[3] == sum_select[0]);
 
   a_beat_select: assert property (@(posedge clk) disable iff (!rst_n)
     !beat_load || (beat_select != 4'd0 && (beat_select & (beat_select - 4'd1)) == 4'd0));

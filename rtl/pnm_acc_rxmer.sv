@@ -33,7 +33,7 @@ module pnm_acc_rxmer (
   output logic [23:0]  lane_value,
   output logic         lane_clear,
   output logic         sum_load,
-  output logic [4:0]   sum_select
+  output logic [4:0]   sum_select_next
 );
 
   // pin registers
@@ -241,9 +241,10 @@ module pnm_acc_rxmer (
 
   assign sum_load = stage3_valid;
 
+  // Decode the select from stage 2, because the datapath registers it
   always_comb begin
-    sum_select = '0;
-    sum_select[{1'b0, stage3_bank}] = stage3_valid;
+    sum_select_next = '0;
+    sum_select_next[{1'b0, stage2_bank}] = stage2_valid;
   end
 
   assign write_request = stage3_valid;
@@ -252,6 +253,9 @@ module pnm_acc_rxmer (
 
   a_skid_overflow: assert property (@(posedge clk) disable iff (!rst_n)
     !(push && !pop && skid_count == 2'd2));
+
+  a_sum_select_next: assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(rst_n) || $past(sum_select_next) == {1'b0, {4{stage3_valid}} & (4'd1 << stage3_bank)});
 
   a_pop_rate: assert property (@(posedge clk) disable iff (!rst_n)
     !(pop && popped_last_cycle));

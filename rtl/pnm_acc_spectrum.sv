@@ -32,7 +32,7 @@ module pnm_acc_spectrum (
   output logic [23:0]  lane_value,
   output logic         lane_clear,
   output logic         sum_load,
-  output logic [4:0]   sum_select,
+  output logic [4:0]   sum_select_next,
   output logic         beat_load,
   output logic [3:0]   beat_select,
   output logic         beat_last
@@ -68,6 +68,9 @@ module pnm_acc_spectrum (
   logic [2:0]  count_next;
   logic        new_row_next;
   logic        lane3_next;
+  logic        close_next;
+  logic        first_next;
+  logic [1:0]  bank_next;
   logic        emit;
 
   // Track position and frames
@@ -124,13 +127,17 @@ module pnm_acc_spectrum (
     end
   end
 
+  assign close_next = open_next && (count_next == 3'd4 || (!new_row_next && lane3_next));
+  assign first_next = session_start ? spectrum_index == 8'd0 : session_first;
+  assign bank_next = session_start ? group_bank : session_bank;
+
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       session_open <= 1'b0;
       close_now <= 1'b0;
     end else begin
       session_open <= open_next;
-      close_now <= open_next && (count_next == 3'd4 || (!new_row_next && lane3_next));
+      close_now <= close_next;
     end
   end
 
@@ -138,12 +145,12 @@ module pnm_acc_spectrum (
     session_count <= count_next;
     session_new_row <= new_row_next;
     session_lane3 <= lane3_next;
+    session_first <= first_next;
+    session_bank <= bank_next;
     if (session_start) begin
       session_frame_end <= position_now == 12'd4095;
-      session_first <= spectrum_index == 8'd0;
       session_last_spectrum <= spectrum_index == average_last;
       session_last_beat <= group == 10'd1023;
-      session_bank <= group_bank;
       session_row <= group_row;
     end else if (session_join && position_now == 12'd4095) begin
       session_frame_end <= 1'b1;
@@ -172,12 +179,15 @@ module pnm_acc_spectrum (
   // Replace in the first spectrum, add from the bank later, add to the previous sum for late lanes
   assign sum_load = close_now;
 
+  // Decode the select from the next session state, because the datapath registers it
   always_comb begin
-    sum_select = '0;
-    if (!session_new_row) begin
-      sum_select[4] = 1'b1;
-    end else if (!session_first) begin
-      sum_select[{1'b0, session_bank}] = 1'b1;
+    sum_select_next = '0;
+    if (close_next && !start) begin
+      if (!new_row_next) begin
+        sum_select_next[4] = 1'b1;
+      end else if (!first_next) begin
+        sum_select_next[{1'b0, bank_next}] = 1'b1;
+      end
     end
   end
 
@@ -210,6 +220,9 @@ module pnm_acc_spectrum (
 
   a_frame_flags: assert property (@(posedge clk) disable iff (!rst_n)
     !accept || (mag_last == (position_now == 12'd4095)));
+
+  a_sum_select_next: assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(rst_n) || $past(sum_select_next) == {close_now && !session_new_row, {4{close_now && session_new_row && !session_first}} & (4'd1 << session_bank)});
 
   a_pending_range: assert property (@(posedge clk) disable iff (!rst_n)
     frames_pending != 3'd7);
