@@ -94,9 +94,12 @@ covers each finding, not its result, which stands in the run records.
        raises the slew from 43 ps to 90 ps at TT and shifts the leaf's flops
        by 33 to 65 ps at SS, outside the 30 ps port-register band.
      - serious
-     - Each of the 17 SRAM clock pins has its own leaf buffer, balanced with
-       the flops.
-     - First routed run, clock slew and port-register figures at every corner
+     - Each of the 17 SRAM clock pins has its own leaf buffer, fed one
+       buffer above the nearest register leaf so that the macro is clocked
+       ahead of the flops around it.
+     - ``make cts_tree`` prints each SRAM pin's arrival and slew; the routed
+       run's clock slew and port-register figures come from the sign-off
+       check ``clocks`` at every corner
    * - DR-10
      - At 425 by 95 um the lane under the 84 um macros is 9 um after the row
        halo, and at aspect 4.8 it is 5 um.

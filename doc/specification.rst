@@ -524,12 +524,28 @@ the toggle from ``cfg_hist_clear`` instead of clearing it, so a core reset
 never starts a clear.
 
 Each clock has its own tree, and the two insertion delays are matched within
-the reach of hold repair. Each of the 17 SRAM clock pins (25 fF each, two per
-regfile) has its own leaf buffer on the tree, balanced with the flops, so no
-register leaf carries an SRAM pin. One SRAM clock pin loads a leaf like about
-50 flop clock pins. Hung on a BUFx4 leaf it raises the slew from about 43 ps
-to about 90 ps at TT, over the 60 ps limit, and shifts that leaf's flops by 33
-to 65 ps at SS, outside the 30 ps band of the port registers.
+half a buffer at SS by delay buffers at the root of the ``clk_axi`` tree.
+Each of the 17 SRAM clock pins (25 fF each, two per regfile) has its own leaf
+buffer, so no register leaf carries an SRAM pin. One SRAM clock pin loads a
+leaf like about 50 flop clock pins. Hung on a BUFx4 leaf it raises the slew
+from about 43 ps to about 90 ps at TT, over the 60 ps limit, and shifts that
+leaf's flops by 33 to 65 ps at SS, outside the 30 ps band of the port
+registers. The SRAM leaf is fed one buffer above the nearest register leaf,
+so the macro is clocked 20 to 45 ps ahead of the flops around it. That covers
+the macros' 50 ps input hold without delay cells, and gives the same time to
+the read paths, whose data is registered at once.
+
+Synthesis gives one clock gate to each register enable, so the FFT's
+pipeline enable alone gates 4,682 registers across the core. Before the tree
+is built, every gate with more than 32 registers is cloned by location into
+copies of at most 32 registers, each an ICGx4 at the centre of its group with
+the gate's clock, enable and test enable. Each gate is then a leaf of the one
+register tree, and gated and free registers sit at the same depth.
+
+After the tree each scan chain is reordered so that the flops of one leaf net
+follow each other. A shift path between two flops of one leaf has almost its
+whole clock path in common, so only the steps between leaf nets need hold
+delay.
 
 Resets
 ------

@@ -39,7 +39,7 @@ $(eval $(call flow_stamp,gpl,$(FLOW_BUILD_DIR)/3_pdn.odb $(FLOW_SDC) $(FLOW_SETT
 $(eval $(call flow_stamp,place,$(FLOW_BUILD_DIR)/4_1_place_gp.odb $(FLOW_SDC) $(FLOW_SETTINGS) \
   $(FLOW_SCRIPTS)/repair.tcl))
 
-.PHONY: FORCE synth floorplan pdn gpl place flow-ci check-floorplan check-floorplan-gp picture
+.PHONY: FORCE synth floorplan pdn gpl place flow-ci check-floorplan check-floorplan-gp picture picture-final
 FORCE:
 
 # Synthesis
@@ -94,4 +94,10 @@ picture: $(FLOW_BUILD_DIR)/4_place.odb
 	PICTURE_ODB=$< PICTURE_DUMP=$(FLOW_BUILD_DIR)/4_place.boxes \
 	  openroad -exit -no_init $(FLOW_SCRIPTS)/layout_dump.tcl
 	python3 $(FLOW_SCRIPTS)/layout_picture.py $(FLOW_BUILD_DIR)/4_place.boxes $(FLOW_PICTURE)
+
+# Layout picture of the final GDS
+FLOW_PICTURE_FINAL ?= $(CURDIR)/runs/pnm_final.png
+picture-final: $(FLOW_BUILD_DIR)/8_final.gds
+	python3 $(FLOW_SCRIPTS)/gds_picture.py $< $(FLOW_PICTURE_FINAL)
+
 include $(CURDIR)/flow/backend.mk
