@@ -49,7 +49,7 @@ $(eval $(call flow_stamp,route,$(FLOW_BUILD_DIR)/6_groute.odb $(FLOW_SDC) $(BACK
   $(FLOW_SCRIPTS)/route.tcl))
 $(eval $(call flow_stamp,eco,$(FLOW_BUILD_DIR)/7_route.odb $(FLOW_SDC) $(BACKEND_SETTINGS) \
   $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/scan_reorder.tcl $(FLOW_SCRIPTS)/tree_report.tcl))
-$(eval $(call flow_stamp,final,$(FLOW_BUILD_DIR)/7_eco.odb $(FLOW_SDC) $(BACKEND_SETTINGS) \
+$(eval $(call flow_stamp,final,$(FLOW_BUILD_DIR)/7_route.odb $(FLOW_SDC) $(BACKEND_SETTINGS) \
   $(FLOW_SCRIPTS)/final.tcl))
 $(eval $(call flow_stamp,views,$(FLOW_BUILD_DIR)/8_final.odb $(FLOW_SDC) $(BACKEND_SETTINGS) \
   $(FLOW_SCRIPTS)/views.tcl))
@@ -79,6 +79,9 @@ $(FLOW_BUILD_DIR)/7_route.odb: $(FLOW_STAMPS)/route.sha
 	  ROUTE_STEP=detailed NUM_CORES=$(ROUTE_CORES)
 
 # Timing ECO on the extracted layout
+# Not in the chain to the GDS: its detailed_route on the routed database
+# rerouted the whole design (748,543 router violations at 40% of the first
+# pass) and was stopped, so the final stage reads 7_route.odb.
 eco: $(FLOW_BUILD_DIR)/7_eco.odb
 $(FLOW_BUILD_DIR)/7_eco.odb: $(FLOW_STAMPS)/eco.sha
 	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=7_eco \

@@ -90,8 +90,10 @@ proc report_slack_figures {} {
         incr failing
       }
       if { $failing == 0 } {
-        set path [lindex [find_timing_paths -path_delay $delay -corner $corner] 0]
-        lappend slacks [get_property $path slack]
+        # The worst path of each group, since the first group's alone may not be the worst
+        foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -endpoint_path_count 1] {
+          lappend slacks [get_property $path slack]
+        }
       }
       puts [format "Worst %s slack %s: %.1f ps, %d failing endpoints" $check $corner [tcl::mathfunc::min {*}$slacks] $failing]
     }
