@@ -62,3 +62,59 @@ clocks unless the stage says otherwise.
      - not run
      - not reported
      - ``clock_tree.rst``
+   * - clock tree 2
+     - gate cloning, scan reordering, global routing; detailed routing
+       stopped in its third pass
+     - -40.9 ps at global route
+     - -533 ps
+     - -7.9 ps at FF
+     - 0
+     - 1,816 router violations after the second pass
+     - 12,639 um2
+     - ``clock_tree.rst``, ``routing.rst``
+   * - synthesis 3
+     - synthesis, RTL of d64f9f9
+     -
+     -
+     -
+     -
+     -
+     - 10,349 um2 by LEF (79,071 cells)
+     - this table
+   * - placement 3
+     - global placement, repair, legalization
+     - -7.0 ps
+     - -359 ps
+     - not run
+     - not run
+     - not run
+     - 11,575 um2
+     - this table
+   * - clock tree 3
+     - tree, repair (2,717 hold buffers, 18 scan hold cells), global route
+     - -17.4 ps at global route
+     - -74 ps
+     - -3.1 ps at FF
+     - 0
+     -
+     - 12,601 um2
+     - ``clock_tree.rst``
+   * - route 3
+     - detailed routing, fill, GDS, views
+     - +6.0 ps, extracted
+     - 0
+     - -2.9 ps at FF, extracted
+     - 0
+     - 1 router violation
+     - 12,601 um2 (86,081 cells)
+     - ``routing.rst``
+   * - sign-off 1
+     - whole ``signoff run`` on route 3
+     - met in both modes at every corner
+     - 0
+     - -2.9 ps at FF (7 endpoints)
+     -
+     - see record
+     -
+     - ``signoff.rst``
+

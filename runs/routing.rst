@@ -24,3 +24,20 @@ so only one runs at a time on this machine.
      - 33 GB
      - stopped in the third pass, when the RTL of d64f9f9 had reached
        global route, so that its detailed route could have the memory
+   * - route 3
+     - RTL of d64f9f9, second clock-tree flow (commit 124ac98 onwards)
+     - 20,057, 1,785, 921, 17, then 1 in every later pass (1 hour 28
+       minutes)
+     - 33 GB
+     - routed: 432,291 um of wire, 807,424 vias, one router violation left
+       (an M4 end-of-line keep-out between ``u_fft.u_stage6.macro_rdata[27]``
+       and ``[32]`` at a macro's pins)
+
+The routed ECO (``make eco``) was tried once on route 3. After extraction it
+found hold misses of up to 2.9 ps at FF on 7 endpoints and setup met, and
+inserted 20 hold buffers. Its ``detailed_route`` then ran track assignment
+for every net and reported 748,543 router violations at 40% of its first
+pass, at 35 GB, and was stopped. The final stage therefore reads
+``7_route.odb``, and ``make eco`` stays outside the chain to the GDS until
+the routing of its changes is limited to the nets it touched.
+
