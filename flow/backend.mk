@@ -89,14 +89,16 @@ $(FLOW_BUILD_DIR)/7_eco.odb: $(FLOW_STAMPS)/eco.sha
 
 # Fill, final database and GDS
 # The platform's KLayout merge reads 6_final.def from the results folder and
-# finds its LEFs relative to it, so the DEF is linked into a folder of its own.
+# finds its LEFs relative to it, so the DEF gets a hard link in a folder of
+# its own. Through a symbolic link KLayout took the LEF paths from the
+# target's folder, missed the technology LEF and wrote a GDS without vias.
 FINAL_GDS_DIR = $(FLOW_BUILD_DIR)/gds
 final: $(FLOW_BUILD_DIR)/8_final.gds
 $(FLOW_BUILD_DIR)/8_final.gds: $(FLOW_STAMPS)/final.sha
 	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/final.tcl RUN_LOG_NAME_STEM=8_final \
 	  NUM_CORES=$(ROUTE_CORES)
 	mkdir -p $(FINAL_GDS_DIR)
-	ln -sf ../8_final.def $(FINAL_GDS_DIR)/6_final.def
+	ln -f $(FLOW_BUILD_DIR)/8_final.def $(FINAL_GDS_DIR)/6_final.def
 	$(ORFS) do-klayout_tech do-klayout do-gds-merged RESULTS_DIR=$(FINAL_GDS_DIR) \
 	  GDS_MERGED_FILE=$@
 $(FLOW_BUILD_DIR)/8_final.odb $(FLOW_BUILD_DIR)/8_final.def $(FLOW_BUILD_DIR)/8_final.v: \
