@@ -82,3 +82,19 @@ netlist, the SLVT share is 9.31% of 86,081 cells, and the clock-tree check
 fails at TT in both modes with 43 tree pins over 60 ps (worst 128.6 ps at
 the input of a register leaf buffer; the register clock pins themselves are
 within 33.2 ps).
+
+Rerun of LVS and DRC on the corrected GDS
+-----------------------------------------
+
+The GDS was streamed again from the same DEF through a hard link (the
+recipe of commit 5002335), which keeps 523,896 shapes on V2 against 64,686,
+and ``signoff run signoff/pnm.toml --only drc,lvs`` ran on it.
+
+.. code-block:: text
+
+   FAIL  lvs          7 of 8 items passed, 195 s
+           fail pending/*: nothing fails under the pending row pnm:lvs: remove the row
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+
+Every LVS item passes on that GDS, so its pending row is removed.
+
