@@ -96,5 +96,7 @@ and ``signoff run signoff/pnm.toml --only drc,lvs`` ran on it.
            fail pending/*: nothing fails under the pending row pnm:lvs: remove the row
            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
 
-Every LVS item passes on that GDS, so its pending row is removed.
+Every LVS item passes on that GDS, so its pending row is removed. The DRC
+of that rerun had not finished after 30 minutes, and no DRC figure on the
+corrected GDS is recorded yet.
 
