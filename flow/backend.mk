@@ -2,7 +2,9 @@
 
 BACKEND_MK = $(CURDIR)/flow/backend.mk
 VIEWS_DIR ?= $(CURDIR)/build/views
-BACKEND_SETTINGS = $(FLOW_SETTINGS) $(BACKEND_MK)
+# Each stage's stamp names the variables of this file that the stage reads,
+# so that an edit here reruns only the stages whose settings changed.
+BACKEND_SETTINGS = $(FLOW_SETTINGS)
 
 # Routing runs on a fixed number of threads, so that its results repeat
 ROUTE_CORES = 8
@@ -46,20 +48,27 @@ export ECO_HOLD_MARGIN = 5
 # Fill
 export FINAL_FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
 
+# The database that the final stage fills and streams
+FINAL_SOURCE = 7_route.odb
+
 $(eval $(call flow_stamp,cts_tree,$(FLOW_BUILD_DIR)/4_place.odb $(FLOW_SDC) $(BACKEND_SETTINGS) \
-  $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_gates.tcl $(FLOW_SCRIPTS)/control_tree.tcl $(FLOW_SCRIPTS)/scan_reorder.tcl $(FLOW_SCRIPTS)/tree_report.tcl))
+  $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_gates.tcl $(FLOW_SCRIPTS)/control_tree.tcl $(FLOW_SCRIPTS)/scan_reorder.tcl $(FLOW_SCRIPTS)/tree_report.tcl, \
+  CTS_ROOT_BUFFER CTS_BUFFERS CTS_BALANCE_BUFFER CTS_BALANCE_STEP CONTROL_MAX_FANOUT CTS_GATE_MAX_FANOUT \
+  CTS_GATE_CELL CTS_CENTRE_SLEW CTS_STRONG_BUFFER CTS_SRAM_EARLY CTS_EXTRA_ARGS))
 $(eval $(call flow_stamp,cts,$(FLOW_BUILD_DIR)/5_1_cts.odb $(FLOW_SDC) $(BACKEND_SETTINGS) \
-  $(FLOW_SCRIPTS)/cts_repair.tcl $(FLOW_SCRIPTS)/scan_reorder.tcl $(FLOW_SCRIPTS)/tree_report.tcl))
+  $(FLOW_SCRIPTS)/cts_repair.tcl $(FLOW_SCRIPTS)/scan_reorder.tcl $(FLOW_SCRIPTS)/tree_report.tcl, \
+  CTS_HOLD_MARGIN))
 $(eval $(call flow_stamp,groute,$(FLOW_BUILD_DIR)/5_cts.odb $(FLOW_SDC) $(BACKEND_SETTINGS) \
-  $(FLOW_SCRIPTS)/route.tcl))
+  $(FLOW_SCRIPTS)/route.tcl, ROUTE_CORES ROUTE_ADJUST_M2 ROUTE_ADJUST_M3 ROUTE_ADJUST_UPPER))
 $(eval $(call flow_stamp,route,$(FLOW_BUILD_DIR)/6_groute.odb $(FLOW_SDC) $(BACKEND_SETTINGS) \
-  $(FLOW_SCRIPTS)/route.tcl))
+  $(FLOW_SCRIPTS)/route.tcl, ROUTE_CORES DETAILED_ROUTE_MIN_SLACK))
 $(eval $(call flow_stamp,eco,$(FLOW_BUILD_DIR)/7_route.odb $(FLOW_SDC) $(BACKEND_SETTINGS) \
-  $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/scan_reorder.tcl $(FLOW_SCRIPTS)/tree_report.tcl))
-$(eval $(call flow_stamp,final,$(FLOW_BUILD_DIR)/7_route.odb $(FLOW_SDC) $(BACKEND_SETTINGS) \
-  $(FLOW_SCRIPTS)/final.tcl))
+  $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/scan_reorder.tcl $(FLOW_SCRIPTS)/tree_report.tcl, \
+  ROUTE_CORES ECO_HOLD_MARGIN))
+$(eval $(call flow_stamp,final,$(FLOW_BUILD_DIR)/$(FINAL_SOURCE) $(FLOW_SDC) $(BACKEND_SETTINGS) \
+  $(FLOW_SCRIPTS)/final.tcl, ROUTE_CORES FINAL_SOURCE FINAL_FILL_CELLS))
 $(eval $(call flow_stamp,views,$(FLOW_BUILD_DIR)/8_final.odb $(FLOW_SDC) $(BACKEND_SETTINGS) \
-  $(FLOW_SCRIPTS)/views.tcl))
+  $(FLOW_SCRIPTS)/views.tcl, VIEW_CORNERS VIEW_MODES))
 
 .PHONY: cts_tree cts groute route eco final views
 
@@ -103,7 +112,7 @@ FINAL_GDS_DIR = $(FLOW_BUILD_DIR)/gds
 final: $(FLOW_BUILD_DIR)/8_final.gds
 $(FLOW_BUILD_DIR)/8_final.gds: $(FLOW_STAMPS)/final.sha
 	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/final.tcl RUN_LOG_NAME_STEM=8_final \
-	  NUM_CORES=$(ROUTE_CORES)
+	  NUM_CORES=$(ROUTE_CORES) FINAL_SOURCE=$(FINAL_SOURCE)
 	mkdir -p $(FINAL_GDS_DIR)
 	ln -f $(FLOW_BUILD_DIR)/8_final.def $(FINAL_GDS_DIR)/6_final.def
 	$(ORFS) do-klayout_tech do-klayout do-gds-merged RESULTS_DIR=$(FINAL_GDS_DIR) \

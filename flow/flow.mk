@@ -21,12 +21,14 @@ FLOW_SETTINGS = $(FLOW_CONFIG) $(FLOW_SCRIPTS)/load.tcl
 
 # Stamp a stage with the hash of its inputs' content
 # The stamp is rewritten only when the hash changes, so a stage reruns when
-# an input's content or the dont-use list changes, never for a new
-# date alone.
+# an input's content, the dont-use list or the value of one of the make
+# variables named as the third argument changes, never for a new date
+# alone. The back-end stages name the variables that they read, so an edit
+# elsewhere in the makefiles reruns nothing.
 define flow_stamp
 $(FLOW_STAMPS)/$(1).sha: FORCE $(filter $(FLOW_BUILD_DIR)/%.odb,$(2))
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2) | sed 's| .*/| |'; echo '$(FLOW_DONT_USE)'; } | sha256sum > $$@.new
+	@{ sha256sum $(2) | sed 's| .*/| |'; echo '$(FLOW_DONT_USE)';$(foreach var,$(3), echo '$(var)=$$($(var))';) } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 

@@ -35,7 +35,28 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
 source $::env(FLOW_SCRIPTS_DIR)/scan_reorder.tcl
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 repair_scan_hold [file join [file dirname $::env(SDC_FILE)] pnm_shift.sdc] $::env(SDC_FILE) $::env(CTS_HOLD_MARGIN)
+
+# Allow for the AXI tree's late arrival on the routed layout
+# The two trees are balanced on placement parasitics, and extraction speeds
+# the larger core tree more than the AXI tree: on the clean rebuild of this
+# tree (route 4) clk_axi's registers arrived 12.0 ps after clk_core's mean
+# as estimated here and 38.6 ps after it extracted at SS (-16.0 and +3.1 ps
+# at FF), so a path from clk_core to clk_axi lost 26.6 ps of hold at SS and
+# 19.1 ps at FF on top of what the margin covers. For this repair only, such
+# paths carry that step as extra hold uncertainty; the paths from clk_axi to
+# clk_core gain it and keep the common margin. It is taken off after the
+# repair, so reports and later stages time the sign-off constraints.
+set cross_clock_step 27
+set sdc_text [read [set sdc_channel [open $::env(SDC_FILE)]]]
+close $sdc_channel
+if { ![regexp -line {^set_clock_uncertainty -hold ([0-9.]+) \[all_clocks\]} $sdc_text -> hold_uncertainty] } {
+  error "No hold uncertainty for all clocks in $::env(SDC_FILE)"
+}
+set_clock_uncertainty -hold [expr {$hold_uncertainty + $cross_clock_step}] \
+  -from [get_clocks clk_core] -to [get_clocks clk_axi]
+puts "Hold uncertainty from clk_core to clk_axi for the repair: [expr {$hold_uncertainty + $cross_clock_step}] ps"
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -verbose
+unset_clock_uncertainty -hold -from [get_clocks clk_core] -to [get_clocks clk_axi]
 
 # Legalize
 detailed_placement

@@ -2,7 +2,7 @@
 
 source $::env(FLOW_SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
-load_stage 7_route.odb
+load_stage $::env(FINAL_SOURCE)
 set_thread_count $::env(NUM_CORES)
 
 # Fill every row
