@@ -45,11 +45,19 @@ export DETAILED_ROUTE_MIN_SLACK = -45
 # Hold margin of the routed ECO, on extracted parasitics at the fast corner
 export ECO_HOLD_MARGIN = 5
 
+# Routed ECO
+# The router stops at the first pass with no violation, and at the latest
+# after pass ECO_ROUTE_END_ITER. ECO_EDITS_TCL is an absolute path to a file
+# of netlist edits, or empty. A DRT-1231 stop costs one session.
+export ECO_ROUTE_END_ITER = 20
+ECO_EDITS_TCL ?=
+ECO_ROUTE_SESSIONS = 1 2 3 4 5 6
+
 # Fill
 export FINAL_FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
 
-# The database that the final stage fills and streams
-FINAL_SOURCE = 7_route.odb
+# The database that the final stage fills and streams: the routed ECO's
+FINAL_SOURCE = 7_eco.odb
 
 $(eval $(call flow_stamp,cts_tree,$(FLOW_BUILD_DIR)/4_place.odb $(FLOW_SDC) $(BACKEND_SETTINGS) \
   $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_gates.tcl $(FLOW_SCRIPTS)/control_tree.tcl $(FLOW_SCRIPTS)/scan_reorder.tcl $(FLOW_SCRIPTS)/tree_report.tcl, \
@@ -63,8 +71,8 @@ $(eval $(call flow_stamp,groute,$(FLOW_BUILD_DIR)/5_cts.odb $(FLOW_SDC) $(BACKEN
 $(eval $(call flow_stamp,route,$(FLOW_BUILD_DIR)/6_groute.odb $(FLOW_SDC) $(BACKEND_SETTINGS) \
   $(FLOW_SCRIPTS)/route.tcl, ROUTE_CORES DETAILED_ROUTE_MIN_SLACK))
 $(eval $(call flow_stamp,eco,$(FLOW_BUILD_DIR)/7_route.odb $(FLOW_SDC) $(BACKEND_SETTINGS) \
-  $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/scan_reorder.tcl $(FLOW_SCRIPTS)/tree_report.tcl, \
-  ROUTE_CORES ECO_HOLD_MARGIN))
+  $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/scan_reorder.tcl $(FLOW_SCRIPTS)/tree_report.tcl $(ECO_EDITS_TCL), \
+  ROUTE_CORES ECO_HOLD_MARGIN ECO_ROUTE_END_ITER ECO_EDITS_TCL))
 $(eval $(call flow_stamp,final,$(FLOW_BUILD_DIR)/$(FINAL_SOURCE) $(FLOW_SDC) $(BACKEND_SETTINGS) \
   $(FLOW_SCRIPTS)/final.tcl, ROUTE_CORES FINAL_SOURCE FINAL_FILL_CELLS))
 $(eval $(call flow_stamp,views,$(FLOW_BUILD_DIR)/8_final.odb $(FLOW_SDC) $(BACKEND_SETTINGS) \
@@ -95,13 +103,20 @@ $(FLOW_BUILD_DIR)/7_route.odb: $(FLOW_STAMPS)/route.sha
 	  ROUTE_STEP=detailed NUM_CORES=$(ROUTE_CORES)
 
 # Timing ECO on the extracted layout
-# Not in the chain to the GDS: its detailed_route on the routed database
-# rerouted the whole design (748,543 router violations at 40% of the first
-# pass) and was stopped, so the final stage reads 7_route.odb.
+# Extraction, repair and each routing session run in sessions of their own,
+# and the route step repeats until it writes 7_eco.odb (runs/eco.rst).
 eco: $(FLOW_BUILD_DIR)/7_eco.odb
 $(FLOW_BUILD_DIR)/7_eco.odb: $(FLOW_STAMPS)/eco.sha
-	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=7_eco \
-	  NUM_CORES=$(ROUTE_CORES)
+	rm -f $@ $(FLOW_BUILD_DIR)/7_eco_partial.odb
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=7_eco_extract \
+	  ECO_STEP=extract NUM_CORES=4
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=7_eco_repair \
+	  ECO_STEP=repair NUM_CORES=4 ECO_EDITS_TCL='$(ECO_EDITS_TCL)'
+	for session in $(ECO_ROUTE_SESSIONS); do \
+	  test -f $@ || $(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl \
+	    RUN_LOG_NAME_STEM=7_eco_route_$$session ECO_STEP=route NUM_CORES=4 \
+	    ROUTE_CORES=$(ROUTE_CORES) || exit 1; \
+	done; test -f $@
 
 # Fill, final database and GDS
 # The platform's KLayout merge reads 6_final.def from the results folder and

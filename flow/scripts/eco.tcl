@@ -76,6 +76,52 @@ proc create_guides { net boxes } {
   }
 }
 
+# A wire's geometry: its opcodes and operands without the rule entries
+# Taking a non-default rule off a net re-encodes its wire without the rule
+# entry and flag bits, though no shape changes.
+proc wire_geometry { wire } {
+  set geometry {}
+  set count [$wire length]
+  for { set index 0 } { $index < $count } { incr index } {
+    set opcode [expr {[$wire getOpcode $index] & 31}]
+    if { $opcode != 3 } {
+      lappend geometry $opcode [$wire getData $index]
+    }
+  }
+  return $geometry
+}
+
+# Compare every net's wire with the routed base
+# Returns the nets whose wire geometry differs from the base's, or that the
+# base does not have.
+proc changed_wires { base_odb } {
+  set base [odb::dbDatabase_create]
+  odb::read_db $base $base_odb
+  set base_block [[$base getChip] getBlock]
+  set changed {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set base_net [$base_block findNet [$net getName]]
+    if { $base_net eq "NULL" } {
+      lappend changed [$net getName]
+      continue
+    }
+    set wire [$net getWire]
+    set base_wire [$base_net getWire]
+    if { $wire eq "NULL" || $base_wire eq "NULL" } {
+      if { $wire ne $base_wire } {
+        lappend changed [$net getName]
+      }
+    } elseif { [wire_geometry $wire] ne [wire_geometry $base_wire] } {
+      lappend changed [$net getName]
+    }
+  }
+  odb::dbDatabase_destroy $base
+  return $changed
+}
+
 # Keep guides only on the nets that have no wires
 # The router assigns tracks to every net that has guides, on top of any
 # wires it already has. With the guides of the whole design left in the
@@ -122,7 +168,7 @@ if { $::env(ECO_STEP) eq "extract" } {
 
 # Repair and legalize
 if { $::env(ECO_STEP) eq "repair" } {
-  file delete $::env(FLOW_BUILD_DIR)/7_eco_strips.odb {*}[glob -nocomplain $::env(REPORTS_DIR)/7_eco_drc_*.rpt]
+  file delete $::env(FLOW_BUILD_DIR)/7_eco_partial.odb $::env(REPORTS_DIR)/7_eco_drc.rpt
   load_stage 7_route.odb
   source $::env(FASTROUTE_TCL)
   set_thread_count $::env(NUM_CORES)
@@ -249,108 +295,67 @@ if { $::env(ECO_STEP) eq "repair" } {
   }
   puts "Removed the wires of $destroyed nets"
   global_route -end_incremental
+  set changed_file [open $::env(FLOW_BUILD_DIR)/7_eco_changed.txt w]
+  puts $changed_file [join [lsort [dict keys $touched]] \n]
+  close $changed_file
 
   puts [format "ECO repair: %d added, %d resized, %d moved, %d removed instances, %d nets changed in %d s" \
     $added $resized $moved $removed [dict size $touched] [expr {[clock seconds] - $step_start}]]
   save_stage 7_eco_repair.odb
 }
 
-# Route the changed nets, one strip of the die a session
-# The router's first pass visits the whole die and checks every wire there,
-# and with 45 nets to route it passed 30 GB. The die area and the GCell
-# grid are therefore set to one strip at a time, at the die's full height,
-# around a group of nets: strips of 64, 218 and 234 um took 6, 16 and 21 GB.
-# Each strip has a session of its own, since the router keeps its copy of
-# the design between runs in one session. The sessions repeat until no net
-# is left to route, and the last one checks and reports.
+# Route the changed nets
+# The router reads the whole die but routes only the nets that have guides:
+# the changed nets. Each session is a fresh copy of the design, and the
+# sessions repeat until no net is left to route (DRT-1231 below), the last
+# one checks and reports.
 if { $::env(ECO_STEP) eq "route" } {
-  if { [file exists $::env(FLOW_BUILD_DIR)/7_eco_strips.odb] } {
-    load_stage 7_eco_strips.odb
+  if { [file exists $::env(FLOW_BUILD_DIR)/7_eco_partial.odb] } {
+    load_stage 7_eco_partial.odb
   } else {
     load_stage 7_eco_repair.odb
   }
   source $::env(FASTROUTE_TCL)
   set_thread_count $::env(ROUTE_CORES)
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set ::routed_guides [dict create]
   clear_routed_guides $block
   puts "[llength $::unrouted_nets] nets to route"
 }
 
-# Route the strip of the westmost nets
 if { $::env(ECO_STEP) eq "route" && [llength $::unrouted_nets] } {
-  set grid [$block getGCellGrid]
-  lassign [$grid getGridPatternX 0] x_origin x_count x_step
-  lassign [$grid getGridPatternY 0] y_origin y_count y_step
-  set die [$block getDieArea]
-  set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
-  set margin [expr {$::env(ECO_WINDOW_MARGIN) * $dbu}]
-  set width [expr {$::env(ECO_WINDOW_WIDTH) * $dbu}]
-  set spans {}
-  foreach name $::unrouted_nets {
-    set x_min 1e12
-    set x_max -1e12
-    foreach box [guide_boxes [$block findNet $name]] {
-      set x_min [expr {min($x_min, [lindex $box 2])}]
-      set x_max [expr {max($x_max, [lindex $box 4])}]
+  # Take the clock nets' non-default rules off
+  # The tree builder gives the root net of each tree and gate a rule of
+  # double spacing, which the first routing met. Read back from the
+  # database, the router judged those wires by it again and counted spacing
+  # markers between them and the rails (2,074 on the whole die at the third
+  # attempt, runs/eco.rst), which no pass could clear since those nets have
+  # no guides. Their wires stay as routed; only the rule goes, and no later
+  # stage routes them.
+  set ndr_nets 0
+  foreach net [$block getNets] {
+    if { [$net getNonDefaultRule] ne "NULL" } {
+      $net setNonDefaultRule NULL
+      incr ndr_nets
     }
-    lappend spans [list [expr {$x_min - $margin}] [expr {$x_max + $margin}] $name]
   }
-  set names {}
-  foreach span [lsort -real -index 0 $spans] {
-    lassign $span low high name
-    if { [llength $names] == 0 } {
-      set strip_low $low
-      set strip_high $high
-    } elseif { max($high, $strip_high) - $strip_low > $width } {
-      break
-    }
-    set strip_high [expr {max($high, $strip_high)}]
-    lappend names $name
-  }
-  set first [expr {max(0, int(floor(($strip_low - $x_origin) / double($x_step))))}]
-  set last [expr {min($x_count, int(ceil(($strip_high - $x_origin) / double($x_step))))}]
-  set strip_low [expr {$x_origin + $first * $x_step}]
-  set strip_high [expr {$x_origin + $last * $x_step}]
-  puts [format "Routing the strip from x %.2f to %.2f um: %d of %d nets" \
-    [expr {double($strip_low) / $dbu}] [expr {double($strip_high) / $dbu}] [llength $names] [llength $::unrouted_nets]]
+  puts "Took the non-default rule off $ndr_nets nets"
 
-  # Hold back the other nets
-  set held [dict create]
-  foreach name $::unrouted_nets {
-    if { $name ni $names } {
-      set net [$block findNet $name]
-      dict set held $name [guide_boxes $net]
-      $net clearGuides
-    }
-  }
-
-  # Route inside the strip
-  # A pin whose access point a new cell has taken stops the router with
-  # DRT-1231, also on nets that were not touched. Those nets lose their
-  # wires, and the next session routes them from their guides.
-  $grid resetGrid
-  $grid addGridPatternX $strip_low [expr {$last - $first}] $x_step
-  $grid addGridPatternY $y_origin $y_count $y_step
-  $block setDieArea [odb::new_Rect $strip_low [lindex $die_box 1] $strip_high [lindex $die_box 3]]
-  set drc_report $::env(REPORTS_DIR)/7_eco_drc_[expr {$strip_low / $x_step}].rpt
+  set drc_report $::env(REPORTS_DIR)/7_eco_drc.rpt
   utl::teeStringBegin
   set failed [catch {detailed_route -droute_end_iter $::env(ECO_ROUTE_END_ITER) \
     -output_drc $drc_report -verbose 1} message]
   set route_log [utl::teeStringEnd]
-  $block setDieArea [odb::new_Rect {*}$die_box]
-  $grid resetGrid
-  $grid addGridPatternX $x_origin $x_count $x_step
-  $grid addGridPatternY $y_origin $y_count $y_step
-  dict for {name boxes} $held {
-    create_guides [$block findNet $name] $boxes
-  }
+
+  # A pin whose access point a new cell has taken stops the router with
+  # DRT-1231, also on nets that were not touched. Those nets lose their
+  # wires and get their guides back, and the next session routes them.
   if { $failed } {
     set pins [regexp -all -inline -- {Pin (\S+) does not have access point} $route_log]
     if { [llength $pins] == 0 } {
       error "Detailed routing failed: $message"
     }
+    set block [ord::get_db_block]
     foreach {match pin} $pins {
       if { [string match PIN/* $pin] } {
         set net [[$block findBTerm [string range $pin 4 end]] getNet]
@@ -364,20 +369,23 @@ if { $::env(ECO_STEP) eq "route" && [llength $::unrouted_nets] } {
       }
       puts "No access point at $pin: net [$net getName] is routed again"
       odb::dbWire_destroy [$net getWire]
+      create_guides $net [dict get $::routed_guides [$net getName]]
+      set changed_file [open $::env(FLOW_BUILD_DIR)/7_eco_changed.txt a]
+      puts $changed_file [$net getName]
+      close $changed_file
     }
   } else {
     set report [open $drc_report]
-    puts "Router violations in the strip: [regexp -all -line {^violation type:} [read $report]]"
+    set router_violations [regexp -all -line {^violation type:} [read $report]]
     close $report
+    puts "Router violations: $router_violations"
+    if { $router_violations > 0 } {
+      error "The ECO route left $router_violations router violations ($drc_report)"
+    }
+    set ::unrouted_nets {}
   }
-  puts [format "Strip routed in %d s" [expr {[clock seconds] - $step_start}]]
-
-  # Give the routed nets their guides back
-  # The next session routes a net again from them if it loses its wire.
-  dict for {name boxes} $::routed_guides {
-    create_guides [$block findNet $name] $boxes
-  }
-  save_stage 7_eco_strips.odb
+  puts [format "Route session took %d s" [expr {[clock seconds] - $step_start}]]
+  save_stage 7_eco_partial.odb
 }
 
 # Check the routing and report
@@ -387,6 +395,22 @@ if { $::env(ECO_STEP) eq "route" && [llength $::unrouted_nets] == 0 } {
     error "Design has unrouted nets after the ECO"
   }
   global_connect
+
+  # Only the changed nets have new wires
+  set changed_file [open $::env(FLOW_BUILD_DIR)/7_eco_changed.txt]
+  set changed_nets [split [string trim [read $changed_file]] \n]
+  close $changed_file
+  set rewired [changed_wires $::env(FLOW_BUILD_DIR)/7_route.odb]
+  set stray {}
+  foreach name $rewired {
+    if { $name ni $changed_nets } {
+      lappend stray $name
+    }
+  }
+  puts "Nets with new wires: [llength $rewired], of [llength $changed_nets] changed by the ECO"
+  if { [llength $stray] } {
+    error "The ECO route changed the wires of [llength $stray] nets that the ECO did not change: [lrange $stray 0 19]"
+  }
   save_stage 7_eco.odb
 
   # Report on the patched layout
@@ -398,12 +422,6 @@ if { $::env(ECO_STEP) eq "route" && [llength $::unrouted_nets] == 0 } {
   report_design_area
   report_tree_figures
   report_tns
-  set router_violations 0
-  foreach file [glob -nocomplain $::env(REPORTS_DIR)/7_eco_drc_*.rpt] {
-    set report [open $file]
-    incr router_violations [regexp -all -line {^violation type:} [read $report]]
-    close $report
-  }
-  puts [format "ECO route: %d router violations in the strips, %s antenna nets, final session %d s" \
-    $router_violations $antenna_nets [expr {[clock seconds] - $step_start}]]
+  puts [format "ECO route: %s antenna nets, final session %d s" \
+    $antenna_nets [expr {[clock seconds] - $step_start}]]
 }
