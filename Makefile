@@ -10,6 +10,7 @@ CONFIG = signoff/pnm.toml
 all: bench place
 
 include flow/flow.mk
+include eco/eco.mk
 
 # Reference model and generated cases
 model:

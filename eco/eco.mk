@@ -8,8 +8,9 @@ ECO_EDITS = $(CURDIR)/eco/pnm_eco.tcl
 ECO_SDC = $(ECO_DIR)/pnm_func.sdc $(ECO_DIR)/pnm_shift.sdc
 ECO_SETTINGS = $(BACKEND_SETTINGS) $(CURDIR)/eco/eco.mk
 
-# The revision starts from the base's own timing ECO where that was built
-ECO_BASE = $(firstword $(wildcard $(FLOW_BUILD_DIR)/7_eco.odb) $(FLOW_BUILD_DIR)/7_route.odb)
+# The revision starts from the database that the base's final stage reads,
+# the base's routed timing ECO
+ECO_BASE = $(FLOW_BUILD_DIR)/$(FINAL_SOURCE)
 
 # Run an ORFS target in one of the revision's folders
 # The SDC is given on the command line, since the flow settings set the
@@ -18,19 +19,23 @@ eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(1)/orfs FLOW_BUILD_DIR=$(1) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' SDC_FILE=$(ECO_DIR)/pnm_func.sdc
 
-# Stamp a step with the hash of its inputs' content, as flow_stamp does
+# Stamp a step with the hash of its inputs' content and of the values of
+# the variables it reads, as flow_stamp does
 define eco_stamp
 $(ECO_STAMPS)/$(1).sha: FORCE $(filter $(FLOW_BUILD_DIR)/%.odb $(ECO_DIR)/%,$(2))
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2) | sed 's| .*/| |'; echo '$(FLOW_DONT_USE)'; } | sha256sum > $$@.new
+	@{ sha256sum $(2) | sed 's| .*/| |'; echo '$(FLOW_DONT_USE)';$(foreach var,$(3), echo '$(var)=$$($(var))';) } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
 $(eval $(call eco_stamp,start,$(ECO_BASE)))
 $(eval $(call eco_stamp,route,$(ECO_ROUTE_DIR)/7_route.odb $(ECO_SDC) $(ECO_SETTINGS) $(ECO_EDITS) \
-  $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/scan_reorder.tcl $(FLOW_SCRIPTS)/tree_report.tcl))
-$(eval $(call eco_stamp,final,$(ECO_DIR)/7_route.odb $(ECO_SDC) $(ECO_SETTINGS) $(FLOW_SCRIPTS)/final.tcl))
-$(eval $(call eco_stamp,views,$(ECO_DIR)/8_final.odb $(ECO_SDC) $(ECO_SETTINGS) $(FLOW_SCRIPTS)/views.tcl))
+  $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/scan_reorder.tcl $(FLOW_SCRIPTS)/tree_report.tcl, \
+  ROUTE_CORES ECO_HOLD_MARGIN ECO_ROUTE_END_ITER))
+$(eval $(call eco_stamp,final,$(ECO_DIR)/7_route.odb $(ECO_SDC) $(ECO_SETTINGS) $(FLOW_SCRIPTS)/final.tcl, \
+  ROUTE_CORES FINAL_FILL_CELLS))
+$(eval $(call eco_stamp,views,$(ECO_DIR)/8_final.odb $(ECO_SDC) $(ECO_SETTINGS) $(FLOW_SCRIPTS)/views.tcl, \
+  VIEW_CORNERS VIEW_MODES))
 
 .PHONY: eco-revision eco-route eco-final eco-views eco-signoff
 
@@ -52,9 +57,18 @@ $(ECO_ROUTE_DIR)/7_route.odb: $(ECO_STAMPS)/start.sha
 
 # Pins, repeaters and repair on the routed base
 eco-route: $(ECO_DIR)/7_route.odb
+# The flow's ECO stage in its three kinds of session, as make eco runs it
 $(ECO_DIR)/7_route.odb: $(ECO_STAMPS)/route.sha
-	$(call eco_orfs,$(ECO_ROUTE_DIR)) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=7_eco \
-	  NUM_CORES=$(ROUTE_CORES) ROUTE_CORES=$(ROUTE_CORES) ECO_EDITS_TCL=$(ECO_EDITS)
+	rm -f $(ECO_ROUTE_DIR)/7_eco.odb $(ECO_ROUTE_DIR)/7_eco_partial.odb
+	$(call eco_orfs,$(ECO_ROUTE_DIR)) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=7_eco_extract \
+	  ECO_STEP=extract NUM_CORES=4
+	$(call eco_orfs,$(ECO_ROUTE_DIR)) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=7_eco_repair \
+	  ECO_STEP=repair NUM_CORES=4 ECO_EDITS_TCL=$(ECO_EDITS)
+	for session in $(ECO_ROUTE_SESSIONS); do \
+	  test -f $(ECO_ROUTE_DIR)/7_eco.odb || $(call eco_orfs,$(ECO_ROUTE_DIR)) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl \
+	    RUN_LOG_NAME_STEM=7_eco_route_$$session ECO_STEP=route NUM_CORES=4 \
+	    ROUTE_CORES=$(ROUTE_CORES) || exit 1; \
+	done
 	cp $(ECO_ROUTE_DIR)/7_eco.odb $@
 
 # Fill, final database and GDS
@@ -63,7 +77,7 @@ ECO_GDS_DIR = $(ECO_DIR)/gds
 eco-final: $(ECO_DIR)/8_final.gds
 $(ECO_DIR)/8_final.gds: $(ECO_STAMPS)/final.sha
 	$(call eco_orfs,$(ECO_DIR)) run RUN_SCRIPT=$(FLOW_SCRIPTS)/final.tcl RUN_LOG_NAME_STEM=8_final \
-	  NUM_CORES=$(ROUTE_CORES)
+	  NUM_CORES=$(ROUTE_CORES) FINAL_SOURCE=7_route.odb
 	mkdir -p $(ECO_GDS_DIR)
 	ln -f $(ECO_DIR)/8_final.def $(ECO_GDS_DIR)/6_final.def
 	$(call eco_orfs,$(ECO_DIR)) do-klayout_tech do-klayout do-gds-merged RESULTS_DIR=$(ECO_GDS_DIR) \
