@@ -560,6 +560,46 @@ from that stage to the extracted layout (+7.2 ps after the repair, -2.9 ps
 after extraction), and the margin covers that step with 5 ps to spare. The
 routed ECO repairs what is left on extracted parasitics with a 5 ps margin.
 
+The step is not the same for both trees. On the clean rebuild of the
+present tree (route 4) the registers' mean arrivals were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mean arrival, ps
+     - Placement estimate
+     - Global route
+     - Extracted
+   * - ``clk_core`` at SS
+     - 494.0
+     - 506.8
+     - 453.9
+   * - ``clk_axi`` at SS
+     - 506.0
+     - 517.0
+     - 492.5
+   * - ``clk_axi`` after ``clk_core``, SS
+     - 12.0
+     - 10.2
+     - 38.6
+   * - ``clk_axi`` after ``clk_core``, FF
+     - -16.0
+     - -17.2
+     - 3.1
+
+Extraction speeds the larger core tree by about 40 ps and the AXI tree by
+about 14 ps, and neither estimate sees it; a single clock wire resistance
+and capacitance taken from the extracted clock nets (53.5 ohm and 0.143 fF
+per um, vias included) did not reproduce it either. A path from
+``clk_core`` to ``clk_axi`` therefore loses 26.6 ps of hold at SS and
+19.1 ps at FF beyond the step that the margin covers, and one such path
+(``u_ctrl.average_seen[0]``) missed by 15.5 ps. For the hold repair after
+the tree only, paths from ``clk_core`` to ``clk_axi`` carry the SDC's 8 ps
+of hold uncertainty plus 27 ps; paths the other way gain the step and keep
+the common margin. Scan-input paths within one clock lost up to 23.7 ps at
+FF (0.1% of them more than 16 ps), so a few may still miss after routing;
+the routed ECO mends them.
+
 Synthesis gives one clock gate to each register enable, so the FFT's
 pipeline enable alone gates 4,682 registers across the core. Before the tree
 is built, every gate with more than 32 registers is cloned by location into

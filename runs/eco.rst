@@ -112,3 +112,67 @@ them. The next attempt should compare the router's markers with
 ``drt::check_drc`` on the untouched base before and after, limit the router
 to the boxes of the changed nets, and fix the AXI tree's balance at its
 cause so that the ECO has fewer endpoints to mend.
+
+Fourth attempt: the clock nets' rules taken off, on route 4
+-----------------------------------------------------------
+
+The markers of the second and third attempts lay between the tree's root
+nets (``clknet_0_*``) and the rails on M1 and M2. Those 982 nets carry the
+tree builder's non-default rules (``CTS_NDR_*``: the default widths at
+double spacing). Read back from the database, the router judged their
+wires by the double spacing again, and since the nets had no guides no
+pass could reroute them. The route step now takes the rule off every net
+before ``detailed_route`` (widths are the defaults, so no shape changes)
+and no longer narrows the die area or the GCell grid to a strip. The
+probe ran in a scratch folder on the third attempt's repaired database
+(route 4 with 11 hold cells, 22 nets to route), at 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Third attempt (rules kept, strip)
+     - Fourth attempt (rules off, whole die)
+   * - Router pass 0
+     - 2,074 violations, about 20 min
+     - 16 violations (8 M2 and 4 M3 shorts, 1 M5 short, 3 M2 end-of-line
+       keep-outs), 10 min 24 s
+   * - Router pass 1
+     - 2,070 at 60%, stopped
+     - 0 violations, 9 min 13 s
+   * - Whole route session
+     - not finished
+     - 1,430 s, peak 31.0 GB
+   * - Wire length
+     - 437,846 um before
+     - 437,853 um after
+
+The final session on that database then checked, extracted and reported
+(164 s)::
+
+   Nets with new wires: 22, of 22 changed by the ECO
+   Functional mode
+   Worst setup slack slow: 3.0 ps, 0 failing endpoints
+   Worst hold slack slow: 19.7 ps, 0 failing endpoints
+   Worst setup slack fast: 273.2 ps, 0 failing endpoints
+   Worst hold slack fast: 5.3 ps, 0 failing endpoints
+   Shift mode, scan_mode free
+   Worst hold slack slow: 19.7 ps, 0 failing endpoints
+   Worst hold slack fast: 5.3 ps, 0 failing endpoints
+   ECO route: 0 antenna nets, final session 164 s
+
+Before the round the same extraction read hold -15.5 ps at SS and -4.8 ps
+at FF (the sign-off figures of route 4). A comparison of every net's wire
+with ``7_route.odb`` found 87,350 nets unchanged, 980 of the root nets
+re-encoded without the rule entry but with the same shapes, and the 11 old
+nets that the ECO changed, besides its 11 new nets. The route step now
+makes that comparison itself and stops if a net that the ECO did not change
+has a new wire; given a list with one changed net left off, it stopped::
+
+   Nets with new wires: 22, of 21 changed by the ECO
+   Error: eco.tcl, 427 The ECO route changed the wires of 1 nets that the ECO did not change: scan_hold_net_33413554
+
+``make eco`` now runs the extract, repair and route sessions, and the final
+stage reads ``7_eco.odb`` (``FINAL_SOURCE``). The figures above come from
+the probe on route 4; the stage's own run in the chain is recorded in
+``runs/signoff.rst``.
