@@ -173,6 +173,41 @@ has a new wire; given a list with one changed net left off, it stopped::
    Error: eco.tcl, 427 The ECO route changed the wires of 1 nets that the ECO did not change: scan_hold_net_33413554
 
 ``make eco`` now runs the extract, repair and route sessions, and the final
-stage reads ``7_eco.odb`` (``FINAL_SOURCE``). The figures above come from
-the probe on route 4; the stage's own run in the chain is recorded in
-``runs/signoff.rst``.
+stage reads ``7_eco.odb`` (``FINAL_SOURCE``).
+
+In the chain: route 5
+---------------------
+
+``make signoff`` in the clean clone (commit bfffbd1, ``runs/signoff.rst``
+third whole run) ran the stage on route 5, whose repair after the tree
+already held the paths from ``clk_core`` to ``clk_axi``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (extracted route 5)
+     - After (extracted ``7_eco.odb``)
+   * - Setup at SS, func
+     - +2.9 ps
+     - +2.9 ps
+   * - Hold at SS, func / shift
+     - +13.2 / +5.3 ps
+     - +17.8 / +5.4 ps
+   * - Hold at FF, func / shift
+     - -0.9 ps (1 endpoint) / -1.2 ps (2 endpoints)
+     - +5.2 / +5.2 ps
+   * - Cells
+     - 
+     - 11 added (9 HB1 at scan inputs, 2 HB4), none resized or moved;
+       22 nets changed
+   * - Router
+     - 0 violations
+     - 28 after pass 0, 0 after pass 1; one session of 1,558 s, peak
+       31.5 GB at 8 threads
+   * - Wires
+     - 
+     - new on the 22 changed nets only
+   * - Time
+     - 
+     - extract 2 min, repair 176 s, route session and check 29 min

@@ -295,6 +295,24 @@ if { $::env(ECO_STEP) eq "repair" } {
   }
   puts "Removed the wires of $destroyed nets"
   global_route -end_incremental
+
+  # Route globally again where the incremental round left a net without
+  # guides
+  # The incremental global route follows the nets whose cells changed, and
+  # misses a net whose only change is a moved pin (the result ports of the
+  # ECO revision). A whole global route then gives every net guides; the
+  # route step clears the guides of the nets that keep their wires.
+  set unguided {}
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getGuides]] == 0 \
+      && [$net getITermCount] + [$net getBTermCount] > 1 } {
+      lappend unguided [$net getName]
+    }
+  }
+  if { [llength $unguided] } {
+    puts "[llength $unguided] changed nets have no guides after the incremental global route; routing globally again"
+    global_route -congestion_iterations 50
+  }
   set changed_file [open $::env(FLOW_BUILD_DIR)/7_eco_changed.txt w]
   puts $changed_file [join [lsort [dict keys $touched]] \n]
   close $changed_file
