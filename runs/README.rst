@@ -147,3 +147,25 @@ clocks unless the stage says otherwise.
      - 0 router violations; DRC no class beyond a stock block's
      - 12,485 um2 (87,493 cells)
      - ``signoff.rst``
+   * - ECO 4 (probe)
+     - routed ECO on route 4 with the clock nets' rules taken off: 11 hold
+       cells, 22 nets routed, the rest untouched
+     - +3.0 ps, extracted
+     - 0
+     - +19.7 ps at SS, +5.3 ps at FF, extracted
+     - 0
+     - 0 router violations after pass 1
+     -
+     - ``eco.rst``
+   * - route 5, ECO 5, sign-off 3
+     - ``make signoff`` from the clock tree on: core-to-AXI hold allowance
+       in the repair after the tree, routing, the routed ECO in the chain,
+       fill, GDS, views, the whole ``signoff run``, the project's checks
+     - +2.9 ps, extracted
+     - 0
+     - +18.2 ps at SS, +11.5 ps at TT, +5.2 ps at FF, both modes
+     - 0
+     - 0 router violations (route and ECO); DRC no class beyond a stock
+       block's
+     - 12,486 um2 (87,505 cells)
+     - ``signoff.rst``, ``eco.rst``

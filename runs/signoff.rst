@@ -1,6 +1,111 @@
 Sign-off
 ========
 
+Third whole run: make signoff with the routed ECO in the chain
+--------------------------------------------------------------
+
+The clean clone of the second run was pulled to commit 959cb46, whose repair
+after the tree gives paths from ``clk_core`` to ``clk_axi`` 27 ps of extra
+hold uncertainty (specification, Clocking) and whose stage stamps hash each
+stage's own settings. ``make route`` went on from the clock tree, the first
+stage whose stamp changed: the tree (5 min), the repair after it (10 min,
+387 functional and 1,415 scan hold cells), global routing (18 min, setup
+-9.4 ps and hold +20.0 ps at SS on global-route parasitics) and detailed
+routing. The first start of detailed routing was stopped by the machine's
+memory limit when a sign-off run started beside it; the restart took 78
+minutes at 8 threads and 33 GB and ended with 0 violations (19,228, 1,866,
+1,010, 29, 3, 3 and 0 after its passes). The clone was then pulled to commit
+bfffbd1, which puts the routed ECO in the chain, and ``make signoff`` ran
+the ECO (``runs/eco.rst``: 11 hold cells, 22 nets, 0 router violations, 35
+min), fill, GDS, views, the command and the project's checks.
+
+That run's command judged every check but one as passed; it failed only
+because nothing failed under the row ``pnm:slack`` of ``signoff/pending``
+("remove the row"). The row and the row of the ECO stage were removed
+(commit 8900bfe, which also carries a branch of the ECO stage for nets
+without guides that the base's round does not take), the clone was pulled,
+and ``signoff run signoff/pnm.toml --record`` ran again on the same
+databases (1,717 s)::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        15 of 15 items passed, 24 s
+   PASS  coverage     3 of 3 items passed, 47 s
+   PASS  size         2 of 2 items passed, 76 s
+   PASS  structure    7 of 7 items passed, 89 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  crossings    2 of 2 items passed, 225 s
+   PASS  equiv        6 of 6 items passed, 276 s
+   PASS  mutants      2 of 2 items passed, 280 s
+   PASS  placement    4 of 4 items passed, 281 s
+   PASS  grid         7 of 7 items passed, 398 s
+   PASS  lvs          7 of 7 items passed, 630 s
+   PASS  gatesim      22 of 22 items passed, 666 s
+   PASS  power        4 of 4 items passed, 715 s
+   PASS  parasitics   3 of 3 items passed, 723 s
+   PASS  electrical   13 of 13 items passed, 724 s
+   PASS  slack        36 of 36 items passed, 734 s
+   PASS  corners      11 of 11 items passed, 734 s
+   PASS  macros       27 of 27 items passed, 907 s
+   PASS  rtl          6 of 6 items passed, 1175 s
+   PASS  drc          3 of 3 items passed, 1180 s
+   PASS  exceptions   3 of 3 items passed, 1187 s
+   PASS  clocks       16 of 16 items passed, 1188 s
+   PASS  constrained  19 of 19 items passed, 1188 s
+   PASS  sdc          21 of 21 items passed, 1189 s
+   PASS  routing      6 of 6 items passed, 1534 s
+   PASS  ir           2 of 2 items passed, 1688 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pnm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures of the run (``runs/signoff.csv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - SS
+     - TT
+     - FF
+   * - Setup, func
+     - +2.9 ps (FFT stage 3 to twiddle 1 multiplier)
+     - +195.9 ps
+     - +272.9 ps
+   * - Hold, func and shift
+     - +18.2 ps (``scan_in[0]`` to a stage-8 scan input)
+     - +11.5 ps
+     - +5.2 ps (histogram, a scan input)
+   * - Setup, shift
+     - +2,448.7 ps
+     - +2,598.3 ps
+     - +2,680.2 ps
+
+Static IR drop 1.65% on VDD and 1.55% on VSS (limit 3%), worst at the
+stage-5 RAM; power 120.6 mW at TT on the workload run, 100% of pins
+annotated. DRC: no class beyond a stock block's (72,734 markers in 18 stock
+classes, 116 of 576 windows). LVS, routing, electrical, clocks and the rest
+pass. Cell area 12,486 um2, 87,505 cells after the ECO (79,057 after
+synthesis), wire 437,780 um.
+
+The project's checks in the first ``make signoff`` of this run (same
+databases): xprop PASS (5,714 core cycles), scan shift through all 8 chains
+of the final netlist PASS (256 of 256 bits each), SLVT 8.95% of 87,505
+cells PASS, and the clock-tree check PASS in all six corner and mode runs.
+At SS the worst tree pin is 60.3 ps against the SDC's 85 ps, the register
+clock pins at most 37.8 ps, the ``clk_core`` registers arrive at 483.4 ps
+on average (skew 85.1 ps), the ``clk_axi`` registers at 523.4 ps (skew
+21.0 ps), the 17 SRAM clock pins at 445.1 ps on average, and the port
+registers lie within 26.6 ps (``clk_core``) and 7.0 ps (``clk_axi``) of
+their means. The ``clk_axi`` registers still arrive 40 ps after the
+``clk_core`` mean; the repair after the tree now allows for it, and the
+routed ECO mended the endpoints that were left (hold -0.9 ps at FF
+in func, -1.2 ps at FF in shift, before the ECO).
+
 Second whole run: make signoff from a clean checkout
 ----------------------------------------------------
 
