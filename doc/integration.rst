@@ -128,14 +128,15 @@ reports. The block has no other clock and no asynchronous input. In scan
 shift both clocks run at 5.0 ns.
 
 Each clock has its own tree inside the block, starting at its pin on the west
-edge. In route 3 the ``clk_core`` registers are clocked 446.6 to 526.2 ps
-after the pin at SS (placement parasitics after the tree), and the root of
-the ``clk_axi`` tree is delayed to match. The port budgets below count from
-the mean clock arrival over the registers of each clock. The specification
-holds every register on a port path to within 30 ps of that mean. In the
-sign-off of route 3 the ``clk_core`` port registers lay within 29.7 ps of it
-at SS and 26.2 ps at TT, and the ``clk_axi`` port registers within 5.8 ps
-and 5.9 ps.
+edge. On the signed-off layout (route 5 with its routed ECO, extracted, at
+SS) the ``clk_core`` registers are clocked 438.9 to 524.0 ps after the pin
+(mean 483.4 ps) and the ``clk_axi`` registers 517.4 to 538.4 ps (mean
+523.4 ps); the root of the ``clk_axi`` tree is delayed to match on the
+estimate of the tree stage, and the routed block keeps it 40 ps later. The
+port budgets below count from the mean clock arrival over the registers of
+each clock. The specification holds every register on a port path to within
+30 ps of that mean; there the ``clk_core`` port registers lie within 26.6 ps
+of it and the ``clk_axi`` port registers within 7.0 ps at SS.
 
 Resets
 ------
@@ -364,9 +365,10 @@ the M9 straps.
 The specification gives the block a static drop of 3% per rail, measured from
 its own supply pins, for 4 mW in each 256x128 macro and 2 mW in every other
 macro. The drop of the chip grid above those pins adds to it and must fit in
-what the chip's budget leaves after the block's share. The sign-off of route
-3 measured 1.65% (11.6 mV) on VDD and 1.55% (10.8 mV) on VSS, worst at the
-FFT's stage 5 regfile, and 120.6 mW on the testbench's workload at TT. The
+what the chip's budget leaves after the block's share. The sign-off of the
+signed-off layout (route 5) measured 1.65% (11.6 mV) on VDD and 1.55%
+(10.8 mV) on VSS, worst at the FFT's stage 5 regfile, and 120.6 mW on the
+testbench's workload at TT. The
 ECO revision has no IR figure yet, so count the full 3% per rail for either
 revision at the chip level.
 

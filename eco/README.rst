@@ -46,8 +46,8 @@ flow's own. Everything goes to ``build/eco``.
    * - Command
      - What it does
    * - ``make eco-route``
-     - Copies the base's routed database (its timing ECO ``7_eco.odb`` where
-       that was built, else ``7_route.odb``) to ``build/eco/route``, patches
+     - Copies the database that the base's final stage reads (its routed
+       timing ECO ``7_eco.odb``) to ``build/eco/route``, patches
        copies of both SDC files with ``eco/pnm_func.sdc.patch`` and
        ``eco/pnm_shift.sdc.patch``, and runs the flow's ECO stage with
        ``eco/pnm_eco.tcl`` as its edits

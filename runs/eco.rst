@@ -211,3 +211,50 @@ already held the paths from ``clk_core`` to ``clk_axi``:
    * - Time
      - 
      - extract 2 min, repair 176 s, route session and check 29 min
+
+ECO revision: first routed round
+--------------------------------
+
+``make eco-signoff`` ran the revision in a second clone (commit 0a12b10,
+``build/`` shared with the third whole run, with ``make -o`` on the base's
+``7_eco.odb`` so that the base's database of commit bfffbd1 was its start).
+A first start reached the route session and was stopped by the machine's
+memory limit while the base's sign-off ran beside it; before that, its
+route session had stopped at once because the incremental global route gave
+76 port nets no guides (their only change was a moved pin), which the ECO
+stage now mends with a whole global route (commit 0a12b10). The second start:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Edits (``eco/pnm_eco.tcl``)
+     - 131 result pins moved to 146.1 to 158.6 um on the south edge (M5);
+       524 repeaters added, 131 cells resized (port buffers and the hold
+       cell of ``result_ready``), 786 nets touched; outputs 332 to 342 um
+       from their port buffers, 4 repeaters each; ``result_ready`` 355.4 um,
+       4 repeaters
+   * - Extraction before the edits, revision SDC
+     - setup -34.8 ps at SS in func (10 endpoints: the result ports at 50%
+       from the east edge and the sample inputs at 52%), hold +17.8 ps at SS
+       and +5.2 ps at FF
+   * - Repair
+     - 271 s; nothing added by repair (the new nets are timed without wires
+       until extraction), 76 nets routed globally again
+   * - Router
+     - 826 violations after pass 0, 17 after pass 1, then 1 from pass 2 to
+       the last pass 20 (27 min 13 s, peak 30.9 GB); the session stopped on
+       the stage's rule that no violation may remain
+   * - The violation
+     - an M2 short at (470.16, 52.87) um, at the east end, between the new
+       net ``eco_result_data_97_1_net`` and the clock leaf net
+       ``clknet_2_1__leaf__074241__clone_3``, which has no guides and so
+       cannot be moved
+
+No revision database was written, so its extracted slack, fill, GDS, views
+and sign-off were not reached. The next step is in the route step: a net
+that a remaining marker names but the ECO did not change loses its wire,
+gets its guides back and is listed as changed, and the database is saved
+before the next session, so that the clock leaf net and the new net route
+again together.
