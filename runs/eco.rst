@@ -257,4 +257,7 @@ and sign-off were not reached. The next step is in the route step: a net
 that a remaining marker names but the ECO did not change loses its wire,
 gets its guides back and is listed as changed, and the database is saved
 before the next session, so that the clock leaf net and the new net route
-again together.
+again together. A scratch copy of the stage with that rule was started on
+the revision's repaired database and stopped during its first router pass
+(619 violations at 90% of pass 0, as before), since the session would not
+have ended in time; it decided nothing and is not in the repository.
