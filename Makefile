@@ -5,7 +5,8 @@ SIGNOFF ?= signoff
 PYTHON ?= python3
 CONFIG = signoff/pnm.toml
 
-.PHONY: all model cases lint bench mutants coverage early checks ci signoff clock-tree-check clean
+.PHONY: all model cases lint bench mutants coverage early checks ci signoff record release final-checks \
+  eco-final-checks random-start clean
 
 all: bench place
 
@@ -46,37 +47,48 @@ checks:
 ci:
 	bash .ci/steps.sh
 
-# Clock trees of the final layout at every corner, in both modes
-# Every run is made before the target fails, so all six verdicts are seen.
-# $(1) is the folder of the final database, $(2) that of the mode SDC files.
-define clock_tree_runs
+# The project's own checks of each revision's final layout
+# They read the built files and build nothing: a missing file fails them
+# (checks/final_checks.sh).
+final-checks:
+	bash checks/final_checks.sh base
+
+eco-final-checks:
+	bash checks/final_checks.sh eco
+
+# RTL runs of the bench from random starts, and the planted write-back fault
+random-start:
+	bash checks/random_start.sh
+	bash checks/random_start.sh --fault
+
+# Sign-off of both revisions, from a clean checkout
+# The ECO revision is built from the base's routed database (eco/eco.mk).
+# Each command's verdict is kept, so that the project's checks run after an
+# open or failed sign-off too; any failure fails the target.
+#   make signoff  judges both revisions; its record check compares the main
+#                 figures with runs/signoff.csv
+#   make record   the same, writing the run's figures to runs/signoff.csv in
+#                 place of the record check: for a change that moves them
+#   make release  the release bars (--release: nothing may be open), after
+#                 the hand-off timing reports of both revisions
+# $(1): the command's options
+define judge
 	status=0; \
-	for corner in slow typical fast; do \
-	  for mode in func shift; do \
-	    CLOCK_TREE_DB=$(1)/8_final.odb CLOCK_TREE_SPEF=$(1)/8_final.spef \
-	      CLOCK_TREE_SDC=$(2)/pnm_$$mode.sdc CLOCK_TREE_CORNER=$$corner \
-	      openroad -exit -no_init -threads 4 checks/clock_tree.tcl || status=1; \
-	  done; \
-	done; \
+	$(SIGNOFF) run signoff/pnm.toml $(1) --out build/signoff/pnm || status=1; \
+	bash checks/final_checks.sh base || status=1; \
+	$(SIGNOFF) run signoff/pnm_eco.toml $(1) --out build/signoff/pnm_eco || status=1; \
+	bash checks/final_checks.sh eco || status=1; \
 	exit $$status
 endef
 
-clock-tree-check: $(FLOW_BUILD_DIR)/8_final.gds
-	$(call clock_tree_runs,$(FLOW_BUILD_DIR),flow)
+signoff: views eco-views
+	$(call judge,)
 
-# Full sign-off from a clean checkout, of both revisions
-# The command runs first and its verdict is kept, so the project's own
-# checks run on an open or failed sign-off too. It records its figures in
-# runs/signoff.csv. The ECO revision follows the base, from the base's
-# routed database (eco/eco.mk), and its failure fails the target too.
-signoff: final views
-	$(SIGNOFF) run $(CONFIG) --record --out build/signoff/pnm; status=$$?; \
-	bash checks/xprop.sh || status=1; \
-	bash checks/scan_shift.sh $(FLOW_BUILD_DIR)/8_final.odb || status=1; \
-	openroad -exit -no_init -db $(FLOW_BUILD_DIR)/8_final.odb checks/vt_share.tcl || status=1; \
-	$(MAKE) --no-print-directory clock-tree-check || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	exit $$status
+record: views eco-views
+	$(call judge,--record)
+
+release: views eco-views timing-reports eco-timing-reports
+	$(call judge,--release)
 
 clean:
 	rm -rf build/flow build/signoff build/views

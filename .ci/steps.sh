@@ -57,6 +57,9 @@ step model make -s model
 begin function signoff run signoff/pnm.toml --only lock,design,bench,coverage,mutants -j 4 \
   --out build/signoff/ci-function
 
+# RTL runs from random starts, and the planted fault that they must catch
+begin random_start make -s random-start
+
 # Flow through global placement
 step flow make -s gpl NUM_CORES=8
 
@@ -73,6 +76,7 @@ finish constraints
 finish early
 finish floorplan
 finish function
+finish random_start
 
 echo "CI: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

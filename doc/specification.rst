@@ -676,6 +676,27 @@ register enables, mainly the delay-line shift registers, the accumulator
 lanes and the AXI register file. Each gate's test enable is driven by
 ``scan_mode``, so every flop is clocked during shift.
 
+Inferring the gates is the design's choice, and the RTL therefore
+instantiates no clock gate and has no gate wrapper. The reasons:
+
+- The enables are already in the RTL as register enables. Synthesis gives
+  one gate to each distinct enable, so every register that holds its value
+  is gated, and none is missed or gated twice by hand.
+- The flow clones every gate with more than 32 registers by location before
+  the clock tree (see Clocking), 97 gates after synthesis becoming 474. A
+  gate instantiated in the RTL would fix one instance per enable in the
+  hierarchy, which the cloning would have to undo.
+- The RTL names no cell of the kit and simulates without a cell model. The
+  gates first appear in the synthesized netlist; sign-off's RTL check
+  compares the final netlist with the RTL, and its equivalence check proves
+  each register's clock against the synthesized netlist.
+
+The ICG latches its enable while the clock is low, so a gated clock has no
+glitch. Synthesis ties each gate's test enable low and the scan insertion
+joins it to ``scan_mode``. A wrapper would be needed only if an integration
+had to name its gates in the RTL, for power intent or another kit's cell;
+this block has none.
+
 Both modes hold ``scan_en`` and ``scan_mode`` constant, so no timing repair
 ever buffers them. Their trees are built on purpose before the clock tree:
 the loads (12,558 scan enables and 474 clock-gate test enables) are split by

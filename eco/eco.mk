@@ -100,18 +100,11 @@ $(ECO_STAMPS)/views.done: $(ECO_STAMPS)/views.sha
 	rm -f $(ECO_VIEWS_DIR)/pnm_model.sdc
 	touch $@
 
-# Sign-off of the revision, then the project's own checks on it
+# Sign-off of the revision alone, then the project's own checks on it
 # The command's verdict is kept, so the own checks run on an open or failed
-# sign-off too. Its figures go to runs/signoff.csv under pnm_eco.
-.PHONY: eco-clock-tree-check
-eco-clock-tree-check: $(ECO_DIR)/8_final.gds
-	$(call clock_tree_runs,$(ECO_DIR),$(ECO_DIR))
-
+# sign-off too. make signoff, record and release judge both revisions.
 eco-signoff: eco-views
-	$(SIGNOFF) run signoff/pnm_eco.toml --record --out build/signoff/pnm_eco; status=$$?; \
-	FROZEN_PLACES_START=$(ECO_ROUTE_DIR)/7_route.odb FROZEN_PLACES_FINAL=$(ECO_DIR)/8_final.odb \
-	  openroad -exit -no_init checks/frozen_places.tcl || status=1; \
-	openroad -exit -no_init -db $(ECO_DIR)/8_final.odb checks/vt_share.tcl || status=1; \
-	bash checks/scan_shift.sh $(ECO_DIR)/8_final.odb || status=1; \
-	$(MAKE) --no-print-directory eco-clock-tree-check || status=1; \
+	status=0; \
+	$(SIGNOFF) run signoff/pnm_eco.toml --out build/signoff/pnm_eco || status=1; \
+	bash checks/final_checks.sh eco || status=1; \
 	exit $$status

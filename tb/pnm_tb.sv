@@ -31,6 +31,19 @@ module pnm_tb;
   logic core_rst_n = 1'b0;
   logic axi_rst_n = 1'b0;
 
+  // Assertions judge only once the core reset has acted
+  // From a random start the design's state means nothing until the reset
+  // has reached every unit, and an assertion could fire at time zero. The
+  // resets start low and the assertions are switched on when the bench first
+  // releases the core reset: by then every leaf reset of the core has been
+  // low for at least 20 core cycles, and each unit's pipeline holds its
+  // reset state. Later resets are judged by each assertion's disable iff.
+  initial begin
+    $assertoff;
+    @(posedge core_rst_n);
+    $asserton;
+  end
+
   // Ports
   logic         sample_valid;
   logic [11:0]  sample_i;

@@ -1,20 +1,55 @@
 # Timing reports of a final layout, one corner and one mode a session
 # With several corners loaded, a session mixes their clock latencies, so
-# each corner is timed alone. In shift mode scan_mode is freed as in the
-# ECO stage's reports: held at 1 it stops every clock edge at the clock
-# gates in OpenSTA, and the registers behind them go untimed.
+# each corner is timed alone. Each mode is timed as its SDC states, with
+# scan_en and scan_mode held by its case analysis.
+#
+# The kit's ICG views give the clock arc CLK to GCLK the condition
+# (ENA) + (!ENA * SE). OpenSTA then passes no clock edge through a gate whose
+# SE is held at 1, as scan_mode holds it in shift mode, and the registers
+# behind the gates would go untimed. The sessions read run-time copies of
+# the sequential libraries without that condition (written under the
+# report's folder, never committed), so that the gated registers are timed
+# in both modes, as the sign-off times them.
 
+# Run-time copies of the corner's sequential libraries without the ICG
+# clock arc's condition
+proc icg_free_libraries { corner dir } {
+  set key "[string toupper $corner]_LIB_FILES"
+  set files {}
+  set edited 0
+  file mkdir $dir
+  foreach lib $::env($key) {
+    if { [string match "*_SEQ_*" [file tail $lib]] } {
+      set in [open $lib r]
+      set text [read $in]
+      close $in
+      set count [regsub -all {\n[ \t]*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "\n" text]
+      set copy [file join $dir [file tail $lib]]
+      set out [open $copy w]
+      puts -nonewline $out $text
+      close $out
+      puts "ICG clock arc conditions removed: $count in [file tail $lib]"
+      incr edited $count
+      lappend files $copy
+    } else {
+      lappend files $lib
+    }
+  }
+  if { $edited == 0 } {
+    error "no ICG clock arc condition found in the $corner corner's libraries"
+  }
+  set ::env($key) $files
+}
+
+set corner $::env(TIMING_CORNER)
+icg_free_libraries $corner [file join [file dirname $::env(TIMING_REPORT)] liberty $corner]
 source $::env(FLOW_SCRIPTS_DIR)/load.tcl
 load_stage 8_final.odb
-set corner $::env(TIMING_CORNER)
 set mode $::env(TIMING_MODE)
 set report $::env(TIMING_REPORT)
 read_spef $::env(TIMING_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
-if { $mode eq "shift" } {
-  unset_case_analysis [get_ports scan_mode]
-}
 
 # Summaries: worst slack, total negative slack and failing endpoints
 proc failing_endpoints { delay } {
@@ -26,7 +61,8 @@ sta::redirect_file_begin $report
 puts "Timing of $::env(TIMING_DESIGN), $mode mode, $corner corner"
 puts "Database: $::env(FLOW_BUILD_DIR)/8_final.odb"
 puts "Parasitics: $::env(TIMING_SPEF)"
-puts "Constraints: $::env(TIMING_SDC)[expr { $mode eq {shift} ? {, scan_mode free} : {} }]"
+puts "Constraints: $::env(TIMING_SDC), as stated (case analysis held)"
+puts "Libraries: the corner's, with the ICG clock arc's condition removed"
 puts ""
 puts "Summary (ps)"
 report_worst_slack -max -digits 1
