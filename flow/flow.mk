@@ -42,7 +42,7 @@ $(eval $(call flow_stamp,place,$(FLOW_BUILD_DIR)/4_1_place_gp.odb $(FLOW_SDC) $(
   $(FLOW_SCRIPTS)/repair.tcl))
 
 .PHONY: FORCE synth floorplan pdn gpl place flow-ci ci-func ci-shift check-floorplan check-floorplan-gp \
-  picture picture-final
+  picture picture-final picture-wiring
 FORCE:
 
 # Synthesis
@@ -103,9 +103,19 @@ picture: $(FLOW_BUILD_DIR)/4_place.odb
 	  openroad -exit -no_init $(FLOW_SCRIPTS)/layout_dump.tcl
 	python3 $(FLOW_SCRIPTS)/layout_picture.py $(FLOW_BUILD_DIR)/4_place.boxes $(FLOW_PICTURE)
 
-# Layout picture of the final GDS
+# Floorplan picture of the final layout
+# Drawn from the final database: die and core, macros, standard cells
+# without fill and decap, tap cells, blockages and pins; no metal layer, so
+# that neither the straps nor the wiring hide the floorplan.
 FLOW_PICTURE_FINAL ?= $(CURDIR)/runs/pnm_final.png
 picture-final: $(FLOW_BUILD_DIR)/8_final.gds
-	python3 $(FLOW_SCRIPTS)/gds_picture.py $< $(FLOW_PICTURE_FINAL)
+	PICTURE_ODB=$(FLOW_BUILD_DIR)/8_final.odb PICTURE_DUMP=$(FLOW_BUILD_DIR)/8_final.boxes \
+	  openroad -exit -no_init $(FLOW_SCRIPTS)/layout_dump.tcl
+	python3 $(FLOW_SCRIPTS)/layout_picture.py $(FLOW_BUILD_DIR)/8_final.boxes $(FLOW_PICTURE_FINAL)
+
+# Wiring picture of the final GDS: signal layers M2 to M7 and the outline
+FLOW_PICTURE_WIRING ?= $(CURDIR)/runs/pnm_final_wiring.png
+picture-wiring: $(FLOW_BUILD_DIR)/8_final.gds
+	python3 $(FLOW_SCRIPTS)/gds_picture.py $< $(FLOW_PICTURE_WIRING)
 
 include $(CURDIR)/flow/backend.mk

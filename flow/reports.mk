@@ -27,8 +27,21 @@ timing-reports: $(FLOW_STAMPS)/views.done
 eco-timing-reports: $(ECO_STAMPS)/views.done
 	$(call timing_reports,pnm_eco,$(ECO_DIR),$(ECO_VIEWS_DIR),$(ECO_DIR))
 
-# Layout picture of the ECO revision's final GDS
+# Floorplan and wiring pictures of the ECO revision's final layout, as for
+# the base (flow/flow.mk)
 ECO_PICTURE_FINAL ?= $(CURDIR)/runs/pnm_eco_final.png
-.PHONY: eco-picture-final
+ECO_PICTURE_WIRING ?= $(CURDIR)/runs/pnm_eco_final_wiring.png
+.PHONY: eco-picture-final eco-picture-wiring
 eco-picture-final: $(ECO_DIR)/8_final.gds
-	python3 $(FLOW_SCRIPTS)/gds_picture.py $< $(ECO_PICTURE_FINAL)
+	PICTURE_ODB=$(ECO_DIR)/8_final.odb PICTURE_DUMP=$(ECO_DIR)/8_final.boxes \
+	  openroad -exit -no_init $(FLOW_SCRIPTS)/layout_dump.tcl
+	python3 $(FLOW_SCRIPTS)/layout_picture.py $(ECO_DIR)/8_final.boxes $(ECO_PICTURE_FINAL)
+
+eco-picture-wiring: $(ECO_DIR)/8_final.gds
+	python3 $(FLOW_SCRIPTS)/gds_picture.py $< $(ECO_PICTURE_WIRING)
+
+# Summary of both revisions' timing reports against the sign-off's figures
+# Fails if a report or a sign-off figure is missing, or a figure differs.
+.PHONY: timing-summary
+timing-summary:
+	python3 $(FLOW_SCRIPTS)/timing_summary.py $(CURDIR)/build

@@ -11,12 +11,17 @@ proc box_line { out kind box {name ""} } {
 # Write the outline, cells, macros, blockages and pins
 box_line $out die [$block getDieArea]
 box_line $out core [$block getCoreArea]
+# Fill and decap cells are left out, so that a routed layout shows where
+# the logic sits.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { [$master isBlock] } {
     box_line $out macro [$inst getBBox] [$inst getName]
   } elseif { [string match TAPCELL* [$master getName]] } {
     box_line $out tap [$inst getBBox]
+  } elseif { [$master getType] eq "CORE_SPACER" || [string match FILLER* [$master getName]]
+             || [string match DECAP* [$master getName]] } {
+    continue
   } elseif { [$inst isPlaced] } {
     box_line $out cell [$inst getBBox]
   }

@@ -1,4 +1,4 @@
-"""Layout picture of a placed design."""
+"""Floorplan picture of a placed or routed design, from a dump of its database (layout_dump.tcl)."""
 
 import sys
 
