@@ -199,3 +199,16 @@ clocks unless the stage says otherwise.
      - 0 router violations
      -
      - ``eco.rst``
+   * - release 1.0.1
+     - ``make release`` at commit a37a554 in a fresh clone from an empty
+       ``build/``: synthesis to GDS and views of both revisions, timing
+       reports, ``signoff run --release`` and the project's checks of each,
+       4 h 38 min, peak 32.9 GB sampled
+     - +2.9 ps, extracted (both revisions)
+     - 0
+     - +18.2 / +19.6 ps at SS, +5.2 ps at FF, both modes
+     - 0
+     - SIGNOFF PASS ``pnm`` (29) and ``pnm_eco`` (30) with the release
+       bars; record check passed; databases byte-identical to release 1.0's
+     - 12,486 um2 (87,505 cells); ``pnm_eco`` 12,572 um2 (88,027 cells)
+     - ``signoff.rst``, ``timing.rst``

@@ -1,8 +1,330 @@
 Sign-off
 ========
 
-Release run: make signoff of both revisions
--------------------------------------------
+Release 1.0.1 run: make release from an empty build/
+-----------------------------------------------------
+
+``make release`` ran once, in one go, in a fresh clone of commit a37a554
+(no local change), with ``build/`` linked to an empty folder under
+``/var/cache`` and the locked files beside the project for the command's
+lock check. Its output went to a log with a ``start`` line before it and an
+``end`` line after it, and the machine's used memory (MemTotal less
+MemAvailable) was sampled every 30 s. It rebuilt both revisions from the RTL
+to GDS and views, made the timing reports of both, ran ``signoff run
+--release`` on each and the project's checks after each (``checks/final_checks.sh``).
+It ended with exit status 0 at 21:19:38 UTC after 16,704 s (4 h 38 min):
+SIGNOFF PASS for both revisions with the release bars, the record check
+passing against the committed ``runs/signoff.csv`` (16 of 16 figures for
+``pnm``, 17 of 17 for ``pnm_eco``; the file was not written), and every
+project check of both revisions passing.
+
+Repeatability: every database of the base from synthesis to the final
+layout came out byte-identical to release 1.0's (``1_synth.v`` to
+``5_cts.odb``, ``7_route.odb``, ``7_eco.odb``, ``8_final.odb``, ``.def``,
+``.v``). Global routing's ``6_groute.odb`` differed from release 1.0's in its
+binary (76 bytes longer) with an identical log and identical strings, and
+detailed routing then gave a byte-identical ``7_route.odb``. The final GDS
+differed only in its date stamps (KLayout's layout diff finds geometry and
+hierarchy identical), and ``8_final.spef`` only in its ``*DATE`` line. The
+ECO revision's ``route/7_route.odb``, ``7_route.odb``, ``8_final.odb``,
+``.def`` and ``.v`` were byte-identical to release 1.0's, and its GDS equal
+in geometry and hierarchy. Every main figure equalled the record.
+
+Stages (``flow/scripts/run_stages.py`` on the run's build folder, log and
+memory samples, at the commit that records this run). A flow stage ends when
+its last log is written and starts where the one before it ended; a
+sign-off runs from its folder's marker to its ``report.json``, and the
+project's checks fill the time after it. The peak is the largest memory
+sample while the stage ran. Until 17:12 the machine also ran the check
+probe below and the random-start runs of ``runs/random_start.rst`` (a few
+GB), so the early peaks include them. ``/usr/bin/time -v`` around make gave
+a largest resident set of 33.8 GB among its processes; the samples peak in
+detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Stage
+     - Ends (UTC)
+     - Minutes
+     - Peak used memory (GB)
+   * - ``pnm``
+     - synthesis
+     - 16:43:56
+     - 2.7
+     - 4.2
+   * - ``pnm``
+     - scan flops and floorplan
+     - 16:44:17
+     - 0.4
+     - 3.3
+   * - ``pnm``
+     - power grid
+     - 16:44:28
+     - 0.2
+     - 3.2
+   * - ``pnm``
+     - global placement
+     - 16:59:43
+     - 15.2
+     - 5.8
+   * - ``pnm``
+     - repair and detailed placement
+     - 17:02:00
+     - 2.3
+     - 3.7
+   * - ``pnm``
+     - clock tree
+     - 17:06:15
+     - 4.3
+     - 4.6
+   * - ``pnm``
+     - repair after the tree
+     - 17:13:21
+     - 7.1
+     - 4.4
+   * - ``pnm``
+     - global route
+     - 17:29:30
+     - 16.2
+     - 3.6
+   * - ``pnm``
+     - detailed route
+     - 18:41:25
+     - 71.9
+     - 32.9
+   * - ``pnm``
+     - routed ECO
+     - 19:10:06
+     - 28.7
+     - 31.6
+   * - ``pnm``
+     - fill and GDS
+     - 19:12:17
+     - 2.2
+     - 3.4
+   * - ``pnm``
+     - views
+     - 19:19:45
+     - 7.5
+     - 3.0
+   * - ``pnm_eco``
+     - extraction, edits and repair
+     - 19:25:03
+     - 5.3
+     - 3.8
+   * - ``pnm_eco``
+     - route session 1
+     - 19:47:44
+     - 22.7
+     - 30.7
+   * - ``pnm_eco``
+     - route session 2
+     - 20:09:53
+     - 22.1
+     - 30.8
+   * - ``pnm_eco``
+     - fill and GDS
+     - 20:11:44
+     - 1.9
+     - 3.5
+   * - ``pnm_eco``
+     - views
+     - 20:17:38
+     - 5.9
+     - 3.0
+   * - ``pnm``
+     - timing reports
+     - 20:21:39
+     - 4.0
+     - 2.3
+   * - ``pnm_eco``
+     - timing reports
+     - 20:25:33
+     - 3.9
+     - 5.3
+   * - ``pnm``
+     - sign-off (signoff run --release)
+     - 20:40:19
+     - 14.8
+     - 22.0
+   * - ``pnm``
+     - project's checks
+     - 20:51:15
+     - 10.9
+     - 4.7
+   * - ``pnm_eco``
+     - sign-off (signoff run --release)
+     - 21:07:23
+     - 16.1
+     - 24.7
+   * - ``pnm_eco``
+     - project's checks
+     - 21:19:38
+     - 12.2
+     - 2.8
+
+Whole run: 16:41:14 to 21:19:38 UTC, 4 h 38 min; machine peak 32.9 GB.
+
+The command's lines for ``pnm``::
+
+   signoff 1.6d: pnm (block, asap7); logs in /var/cache/pnm-release/signoff/pnm
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  bench        15 of 15 items passed, 17 s
+   PASS  coverage     3 of 3 items passed, 28 s
+   PASS  size         2 of 2 items passed, 30 s
+   PASS  structure    7 of 7 items passed, 37 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  crossings    2 of 2 items passed, 97 s
+   PASS  equiv        6 of 6 items passed, 121 s
+   PASS  mutants      2 of 2 items passed, 170 s
+   PASS  placement    4 of 4 items passed, 258 s
+   PASS  grid         7 of 7 items passed, 306 s
+   PASS  lvs          7 of 7 items passed, 333 s
+   PASS  electrical   13 of 13 items passed, 385 s
+   PASS  parasitics   3 of 3 items passed, 386 s
+   PASS  corners      11 of 11 items passed, 389 s
+   PASS  slack        36 of 36 items passed, 391 s
+   PASS  power        4 of 4 items passed, 396 s
+   PASS  gatesim      22 of 22 items passed, 416 s
+   PASS  macros       27 of 27 items passed, 531 s
+   PASS  rtl          6 of 6 items passed, 632 s
+   PASS  exceptions   3 of 3 items passed, 653 s
+   PASS  clocks       16 of 16 items passed, 654 s
+   PASS  constrained  19 of 19 items passed, 654 s
+   PASS  sdc          21 of 21 items passed, 654 s
+   PASS  drc          3 of 3 items passed, 664 s
+   PASS  routing      6 of 6 items passed, 860 s
+   PASS  ir           2 of 2 items passed, 885 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS pnm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+the project's checks of ``pnm``::
+
+   CHECK xprop PASS
+   CHECK random_start PASS: 44 runs from random starts and all ones
+   CHECK vt_share PASS
+   CHECK scan_shift PASS
+   CHECK clock_tree PASS
+   CHECK clock_tree PASS
+   CHECK clock_tree PASS
+   CHECK clock_tree PASS
+   CHECK clock_tree PASS
+   CHECK clock_tree PASS
+   CHECK final_checks PASS: every check of the base revision passed
+
+the command's lines for ``pnm_eco``::
+
+   signoff 1.6d: pnm_eco (block, asap7); logs in /var/cache/pnm-release/signoff/pnm_eco
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  bench        15 of 15 items passed, 15 s
+   PASS  coverage     3 of 3 items passed, 42 s
+   PASS  size         2 of 2 items passed, 48 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 62 s
+   PASS  equiv        6 of 6 items passed, 156 s
+   PASS  mutants      2 of 2 items passed, 168 s
+   PASS  placement    4 of 4 items passed, 184 s
+   PASS  grid         7 of 7 items passed, 218 s
+   PASS  frozen       5 of 5 items passed, 231 s
+   PASS  crossings    2 of 2 items passed, 263 s
+   PASS  parasitics   3 of 3 items passed, 389 s
+   PASS  electrical   13 of 13 items passed, 390 s
+   PASS  corners      11 of 11 items passed, 396 s
+   PASS  slack        36 of 36 items passed, 396 s
+   PASS  gatesim      22 of 22 items passed, 415 s
+   PASS  lvs          7 of 7 items passed, 435 s
+   PASS  power        4 of 4 items passed, 441 s
+   PASS  macros       27 of 27 items passed, 459 s
+   PASS  exceptions   3 of 3 items passed, 659 s
+   PASS  constrained  19 of 19 items passed, 660 s
+   PASS  clocks       16 of 16 items passed, 660 s
+   PASS  sdc          21 of 21 items passed, 661 s
+   PASS  rtl          6 of 6 items passed, 725 s
+   PASS  drc          3 of 3 items passed, 739 s
+   PASS  routing      6 of 6 items passed, 916 s
+   PASS  ir           2 of 2 items passed, 968 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pnm_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+and the project's checks of ``pnm_eco``::
+
+   CHECK frozen_places PASS
+   CHECK vt_share PASS
+   CHECK scan_shift PASS
+   CHECK clock_tree PASS
+   CHECK clock_tree PASS
+   CHECK clock_tree PASS
+   CHECK clock_tree PASS
+   CHECK clock_tree PASS
+   CHECK clock_tree PASS
+   CHECK final_checks PASS: every check of the eco revision passed
+
+Figures of the run, equal to the record (``runs/signoff.csv``) and to
+release 1.0's: setup +2.9 / +195.9 / +272.9 ps (``pnm``) and +2.9 / +78.9 /
++119.9 ps (``pnm_eco``) at SS / TT / FF in func; hold +18.2 / +11.5 / +5.2
+ps and +19.6 / +11.5 / +5.2 ps; 120.6 and 120.7 mW at TT; static IR drop
+1.65% (VDD) and 1.55% (VSS) for both; DRC 72,734 and 72,297 markers, all in
+stock classes; 87,505 and 88,027 cells, SLVT 8.95% and 9.65%; the ECO
+revision's change count 734. Clock trees at SS (project's clock-tree check):
+worst tree pin 60.3 ps for both, register clock pins 37.8 and 40.4 ps, the
+``clk_core`` port registers within 26.6 and 27.9 ps of their mean. Timing
+reports of the run: ``runs/timing.rst``.
+
+Checks that never build
+-----------------------
+
+The project's checks of a final layout run from ``checks/final_checks.sh``
+(``make final-checks``, ``make eco-final-checks``, and inside ``make
+signoff``, ``make record`` and ``make release``). It names the built files
+that it reads, fails at once if one is missing, and starts no make, so it
+cannot start a stage. Before commit a37a554 the clock-tree check was a
+sub-make with the final GDS as its prerequisite; under ``make -o`` on
+``eco-signoff`` that sub-make began to rebuild the base's routed ECO in a
+shared build folder (release 1.0 run record below).
+
+Shown once, in a clone of commit a37a554 whose ``build/`` was linked to the
+release 1.0 build folder (databases of commit 6423b8e): with
+``flow/scripts/final.tcl`` edited in the clone (one comment line added, so
+that the base's final stage stamp hashes a changed input) and ``eco/eco.mk``
+changed since 6423b8e (so that every stage stamp of the ECO revision is out
+of date), ``make final-checks eco-final-checks`` ran from 16:51:41 to
+17:12:18 UTC. Every check of both revisions passed (xprop, random start,
+SLVT share, scan shift, six clock-tree runs; frozen places, SLVT share, scan
+shift, six clock-tree runs), no stage started, and the md5 sums of every
+stamp and the dates and sizes of every database, GDS, SPEF and DEF under
+``build/flow`` and ``build/eco`` were the same before and after; no file
+there was newer than the start outside ``build/checks``::
+
+   CHECK final_checks PASS: every check of the base revision passed
+   CHECK final_checks PASS: every check of the eco revision passed
+   end 2026-12-26T17:12:18Z rc=0
+   stamps, databases, GDS, SPEF, DEF changed: 0
+
+The script's bad input, in a clone with an empty ``build/``::
+
+   $ bash checks/final_checks.sh eco
+   final_checks: build/eco/8_final.odb is missing
+   final_checks: build/eco/8_final.spef is missing
+   final_checks: build/eco/pnm_func.sdc is missing
+   final_checks: build/eco/pnm_shift.sdc is missing
+   final_checks: build/eco/route/7_route.odb is missing
+   CHECK final_checks FAIL: built files are missing; build the eco revision first
+
+Release 1.0 run: make signoff of both revisions
+-----------------------------------------------
 
 ``make signoff`` ran once, in one go, in a clean clone of commit 6423b8e
 (no local change; ``build/`` linked to the cache of the third whole run and

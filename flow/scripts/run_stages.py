@@ -2,15 +2,15 @@
 
 usage: run_stages.py BUILD_DIR RUN_LOG MEMORY_LOG
 
-BUILD_DIR is the run's build folder. RUN_LOG is the run's output with each
-line prefixed by its UTC time (HH:MM:SS), and with a first line
-'start YYYY-MM-DDTHH:MM:SSZ ...'. MEMORY_LOG holds one sample a line,
+BUILD_DIR is the run's build folder. RUN_LOG is the run's output, with a
+line 'start YYYY-MM-DDTHH:MM:SSZ ...' before it and 'end YYYY-MM-DDTHH:MM:SSZ
+...' after it. MEMORY_LOG holds one sample a line,
 'YYYY-MM-DDTHH:MM:SSZ used_kb=N load=X', of the machine's used memory
 (MemTotal less MemAvailable).
 
 A flow stage ends when its last log is written (the log's time); it starts
-where the stage before it ended. The sign-offs and the project's checks are
-timed by their lines in RUN_LOG. Each stage's peak is the largest sample
+where the stage before it ended. The sign-offs are timed by their folders'
+marker and report, the project's checks by what lies between. Each stage's peak is the largest sample
 taken while it ran, so it counts whatever else ran on the machine then.
 Prints an RST table; exits with 1 if a stage's logs or lines are missing.
 """
@@ -63,37 +63,39 @@ def flow_stages(build):
     return result
 
 
-def run_windows(run_log):
+def run_windows(build, run_log):
+    """Start and end of the run, and the windows of the sign-offs and checks.
+
+    The run's output passes through pipes that buffer it, so its lines'
+    times are not used. A sign-off starts when its folder's marker
+    (.signoff) is written and ends with its report.json; the checks of a
+    revision run from the end of its sign-off to the start of the next one,
+    or to the end of the run.
+    """
     with open(run_log) as handle:
-        lines = handle.read().splitlines()
-    first = re.match(r"start (\S+)Z", lines[0]) if lines else None
-    if not first:
-        raise ValueError(f"{run_log}: no start line")
+        text = handle.read()
+    first = re.search(r"^start (\S+)Z", text, re.M)
+    last = re.search(r"^end (\S+)Z", text, re.M)
+    if not first or not last:
+        raise ValueError(f"{run_log}: no start or end line")
     start = dt.datetime.fromisoformat(first.group(1)).replace(tzinfo=UTC)
-    day = start.date()
+    finish = dt.datetime.fromisoformat(last.group(1)).replace(tzinfo=UTC)
 
-    def when(line):
-        stamp = dt.datetime.combine(day, dt.time.fromisoformat(line[:8]), UTC)
-        while stamp < start:
-            stamp += dt.timedelta(days=1)
-        return stamp
+    def mtime(*parts):
+        path = os.path.join(build, *parts)
+        if not os.path.exists(path):
+            raise ValueError(f"{path} is missing")
+        return dt.datetime.fromtimestamp(os.path.getmtime(path), UTC)
 
-    def find(pattern, after=None):
-        for line in lines[1:]:
-            if re.match(r"\d\d:\d\d:\d\d ", line) and re.search(pattern, line[9:]):
-                stamp = when(line)
-                if after is None or stamp >= after:
-                    return stamp
-        raise ValueError(f"{run_log}: no line matches {pattern!r}")
-
-    windows = []
-    for design, revision in (("pnm", "base"), ("pnm_eco", "eco")):
-        begin = find(rf"^signoff \S+: {design} \(")
-        judged = find(rf"^SIGNOFF \w+ {design}[ :]", begin)
-        checked = find(rf"^CHECK final_checks \w+.* {revision} revision", judged)
-        windows.append((design, "sign-off (signoff run)", begin, judged))
-        windows.append((design, "project's checks", judged, checked))
-    return start, windows
+    base_begin, base_end = mtime("signoff/pnm/.signoff"), mtime("signoff/pnm/report.json")
+    eco_begin, eco_end = mtime("signoff/pnm_eco/.signoff"), mtime("signoff/pnm_eco/report.json")
+    windows = [
+        ("pnm", "sign-off (signoff run --release)", base_begin, base_end),
+        ("pnm", "project's checks", base_end, eco_begin),
+        ("pnm_eco", "sign-off (signoff run --release)", eco_begin, eco_end),
+        ("pnm_eco", "project's checks", eco_end, finish),
+    ]
+    return start, finish, windows
 
 
 def read_memory(memory_log):
@@ -111,7 +113,7 @@ def read_memory(memory_log):
 
 
 def main(build, run_log, memory_log):
-    start, windows = run_windows(run_log)
+    start, finish, windows = run_windows(build, run_log)
     samples = read_memory(memory_log)
     rows = []
     previous = start
@@ -138,7 +140,9 @@ def main(build, run_log, memory_log):
         print(f"     - {peak}")
     print()
     overall = max(used for _, used in samples) / 1048576
-    print(f"Machine peak over the run: {overall:.1f} GB")
+    hours, rest = divmod(int((finish - start).total_seconds()), 3600)
+    print(f"Whole run: {start:%H:%M:%S} to {finish:%H:%M:%S} UTC, {hours} h {rest // 60} min; "
+          f"machine peak {overall:.1f} GB")
     return 0
 
 
