@@ -1,14 +1,18 @@
 #!/usr/bin/env bash
 # The project's own checks of a revision's final layout
 #
-#   checks/final_checks.sh base   the base (build/flow)
-#   checks/final_checks.sh eco    the ECO revision (build/eco)
+#   checks/final_checks.sh base        the base (build/flow)
+#   checks/final_checks.sh eco         the ECO revision (build/eco)
+#   checks/final_checks.sh round       rounded magnitude on the base (build/round/pnm_round)
+#   checks/final_checks.sh eco_round   rounded magnitude on the ECO revision (build/round/pnm_eco_round)
 #
 # The checks read the built files named below and build nothing: a missing
 # file fails them, and no stage is started. Every check runs before the
 # verdict, so that all of them are seen.
-#   base: xprop and random starts (RTL), scan shift, SLVT share, clock tree at 3 corners x 2 modes
-#   eco:  frozen places, SLVT share, scan shift, clock tree at 3 corners x 2 modes
+#   base:      xprop and random starts (RTL), scan shift, SLVT share, clock tree at 3 corners x 2 modes
+#   eco:       frozen places, SLVT share, scan shift, clock tree at 3 corners x 2 modes
+#   round:     as base, on the patched copy, with frozen places and the ECO's exception list
+#   eco_round: as eco, with the ECO's exception list
 
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -23,12 +27,17 @@ revision=${1:-}
 case "$revision" in
   base) dir=build/flow; sdc_dir=flow ;;
   eco) dir=build/eco; sdc_dir=build/eco ;;
-  *) fail "name the revision: base or eco" ;;
+  round) dir=build/round/pnm_round; sdc_dir=$dir; config=signoff/pnm_round.toml ;;
+  eco_round) dir=build/round/pnm_eco_round; sdc_dir=$dir; config=signoff/pnm_eco_round.toml ;;
+  *) fail "name the revision: base, eco, round or eco_round" ;;
 esac
 
 # The built files that the checks read
 need=("$dir/8_final.odb" "$dir/8_final.spef" "$sdc_dir/pnm_func.sdc" "$sdc_dir/pnm_shift.sdc")
-[ "$revision" = eco ] && need+=("$dir/route/7_route.odb")
+[ "$revision" = base ] || need+=("$dir/route/7_route.odb")
+case "$revision" in
+  round|eco_round) need+=("$dir/route/7_round_edits.txt" build/round/src/patched) ;;
+esac
 missing=0
 for file in "${need[@]}"; do
   if [ ! -f "$file" ]; then
@@ -50,13 +59,25 @@ check() {
   fi
 }
 
-if [ "$revision" = base ]; then
-  check xprop bash checks/xprop.sh
-  check random_start bash checks/random_start.sh
-else
+case "$revision" in
+  base)
+    check xprop bash checks/xprop.sh
+    check random_start bash checks/random_start.sh
+    ;;
+  round)
+    check xprop bash checks/xprop.sh --design eco/round_design.json
+    check random_start bash checks/random_start.sh --design eco/round_design.json
+    ;;
+esac
+if [ "$revision" != base ]; then
   check frozen_places env FROZEN_PLACES_START=$dir/route/7_route.odb FROZEN_PLACES_FINAL=$dir/8_final.odb \
     openroad -exit -no_init checks/frozen_places.tcl
 fi
+case "$revision" in
+  round|eco_round)
+    check round_exceptions python3 eco/round_exceptions.py $config $dir/route/7_round_edits.txt
+    ;;
+esac
 check vt_share openroad -exit -no_init -db $dir/8_final.odb checks/vt_share.tcl
 check scan_shift bash checks/scan_shift.sh $dir/8_final.odb
 for corner in slow typical fast; do

@@ -24,50 +24,55 @@ fail() {
 }
 
 fault=0
+design=design.json
 while [ $# -gt 0 ]; do
   case "$1" in
     --fault) fault=1; shift ;;
-    *) fail "unknown option $1 (use --fault)" ;;
+    --design) design=$2; shift 2 ;;
+    *) fail "unknown option $1 (use --fault or --design FILE)" ;;
   esac
 done
 
 command -v verilator >/dev/null || fail "verilator is not on PATH"
-[ -f design.json ] || fail "design.json is missing"
+[ -f "$design" ] || fail "$design is missing"
 models=$(ls tb/macros/*.v 2>/dev/null)
 [ -n "$models" ] || fail "no macro models in tb/macros"
 
-build=$root/build/checks/random_start$([ $fault = 1 ] && echo _fault)
+build=$root/build/checks/random_start$([ $fault = 1 ] && echo _fault)$([ "$design" = design.json ] || echo _$(basename "$design" .json))
 rm -rf "$build"
 mkdir -p "$build"
 
 # The RTL, or a copy with the planted fault
-rtl_dir=rtl
+rtl_source=$(python3 -c "import json, os; print(os.path.dirname(json.load(open('$design'))['files'][-1]))") \
+  || fail "$design cannot be read"
+rtl_dir=$rtl_source
 if [ $fault = 1 ]; then
   rtl_dir=$build/rtl
-  cp -r rtl "$rtl_dir"
+  cp -r "$rtl_source" "$rtl_dir"
   grep -q '      s3_valid <= s2_valid;' "$rtl_dir/pnm_hist.sv" || fail "the fault's line is not in pnm_hist.sv"
   sed -i 's/      s3_valid <= s2_valid;/      s3_valid <= s1_valid;/' "$rtl_dir/pnm_hist.sv"
 fi
 
 # Sources and runs from design.json
-eval "$(python3 - "$rtl_dir" <<'EOF'
+eval "$(python3 - "$rtl_source" "$rtl_dir" "$design" <<'EOF'
 import json, shlex, sys
-d = json.load(open("design.json"))
-rtl = [f.replace("rtl/", sys.argv[1] + "/", 1) for f in d["files"]]
+source, target = sys.argv[1] + "/", sys.argv[2] + "/"
+d = json.load(open(sys.argv[3]))
+rtl = [target + f[len(source):] if f.startswith(source) else f for f in d["files"]]
 print("sources=" + shlex.quote(" ".join(rtl)))
 print("benchfiles=" + shlex.quote(" ".join(d["bench"]["files"])))
 print("top=" + shlex.quote(d["bench"]["top"]))
 print("runs=(" + " ".join(shlex.quote(p) for p in d["bench"]["plusargs"]) + ")")
 print("period=" + str(d["clocks"][0]["period_ns"]))
 EOF
-)" || fail "design.json cannot be read"
-[ ${#runs[@]} -gt 0 ] || fail "design.json lists no bench runs"
+)" || fail "$design cannot be read"
+[ ${#runs[@]} -gt 0 ] || fail "$design lists no bench runs"
 
 echo "random_start: building the bench ($(echo $sources | wc -w) RTL files from $rtl_dir)"
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
   --Mdir "$build/obj" --prefix Vbench --top-module "$top" -o bench \
-  --x-initial unique --x-assign unique -j 4 -Itb -I"$rtl_dir" -I. \
+  --x-initial unique --x-assign unique -j 4 -I"$(dirname "${benchfiles%% *}")" -I"$rtl_dir" -I. \
   $models $sources $benchfiles > "$build/build.log" 2>&1 || fail "the bench does not build (see $build/build.log)"
 [ -x "$build/obj/bench" ] || fail "no bench binary in $build/obj"
 
@@ -105,7 +110,7 @@ count=0
 for plusargs in "${runs[@]}"; do
   for start in "2 1" "2 2" "2 3" "1 1"; do
     set -- $start
-    name=$(echo "$plusargs" | tr -d '+' | tr ' =' '_-')_rand$1_seed$2
+    name=$(echo "$plusargs" | sed 's/ +cases=[^ ]*//' | tr -d '+' | tr ' =/' '_-_')_rand$1_seed$2
     verdict=$(run "$build/$name.log" +verilator+rand+reset+$1 +verilator+seed+$2 $plusargs +period_ns=$period)
     count=$((count + 1))
     echo "random_start: $plusargs, +verilator+rand+reset+$1 seed $2: $verdict"

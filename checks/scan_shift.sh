@@ -41,7 +41,8 @@ command -v python3 >/dev/null || fail "python3 is not on PATH"
 macros=$(ls tb/macros/*.v 2>/dev/null)
 [ -n "$macros" ] || fail "no macro models in tb/macros"
 
-build=build/checks/scan_shift
+# One folder for each netlist, so that checks of several layouts can run together
+build=build/checks/scan_shift_$(echo "$netlist" | sed 's|^build/||; s|[/.]|_|g')
 mkdir -p "$build"
 rm -f "$build"/netlist.v "$build"/cells.v "$build"/chains.txt* "$build"/shift.vvp "$build"/*.log
 

@@ -12,31 +12,33 @@ fail() {
 
 # Read the options
 rtl_dir=rtl
+design=design.json
 plusargs=()
 while [ $# -gt 0 ]; do
   case "$1" in
     --rtl) rtl_dir=$2; shift 2 ;;
+    --design) design=$2; shift 2 ;;
     --fault) plusargs+=(+fault); shift ;;
-    *) fail "unknown option $1 (use --rtl DIR or --fault)" ;;
+    *) fail "unknown option $1 (use --rtl DIR, --design FILE or --fault)" ;;
   esac
 done
 
 # Find the tools and sources
 command -v iverilog >/dev/null || fail "iverilog is not on PATH"
 command -v vvp >/dev/null || fail "vvp is not on PATH"
-[ -f design.json ] || fail "design.json is missing"
+[ -f "$design" ] || fail "$design is missing"
 sources=$(python3 -c "
 import json
-for name in json.load(open('design.json'))['files']:
-    print(name.replace('rtl/', '$rtl_dir/', 1))
-") || fail "design.json cannot be read"
+for name in json.load(open('$design'))['files']:
+    print(name.replace('rtl/', '$rtl_dir/', 1) if name.startswith('rtl/') else name)
+") || fail "$design cannot be read"
 for file in $sources tests/xprop_tb.sv; do
   [ -f "$file" ] || fail "$file is missing"
 done
 models=$(ls tb/macros/*.v 2>/dev/null)
 [ -n "$models" ] || fail "no macro models in tb/macros"
 
-build=build/checks/xprop
+build=build/checks/xprop$([ "$design" = design.json ] || echo _$(basename "$design" .json))
 mkdir -p "$build"
 rm -f "$build/xprop.vvp" "$build/compile.log" "$build/run.log"
 

@@ -9,7 +9,9 @@ Nothing was run at that time. Each finding came with its failing case and was
 fixed in the plan before the RTL. A second reading of the plan later brought
 four more cases, found the same way, and each of them held for the plan as it
 then stood. The rows R2-1 to R2-4 keep them. Row S-1 came from the
-synthesized size at RTL freeze.
+synthesized size at RTL freeze. Rows DR-17 to DR-21 came from the same kind
+of reading of the plan for the functional ECO that rounds the magnitude,
+after release 1.0.1, before its patch was written.
 
 Every serious finding is covered by a testbench run (``+test=NAME``) or a
 layout run that shows it fixed. The table names the run. It records what
@@ -197,3 +199,57 @@ covers each finding, not its result, which stands in the run records.
        4,096 points.
      - Flow synthesis of the RTL before and after the change, compared
        netlist to netlist, and the testbench
+   * - DR-17
+     - The rounding carry sits on the path from ``cfg_mag_shift``, a
+       ``clk_axi`` flop at the west end about 260 to 330 um from the
+       magnitude unit, timed as one 941 ps period across the two trees. A
+       decode of 2^(s-1), a 32-bit carry, the shift and the limit need about
+       18 to 22 gate levels, up to about 220 ps more than the wire leaves.
+     - serious
+     - The rounding bit is selected beside the shift and added as a 25-bit
+       increment. The path's slack is read on the base's extracted layout
+       first, and MAG_SHIFT is registered on ``clk_core`` beside the unit if
+       the increment cannot fit (four scan flops, listed as added).
+     - The slack from ``cfg_mag_shift`` to ``mag_power`` at SS on the base's
+       extracted layout and on both rounded revisions, and scan shift through
+       every chain of their final netlists
+   * - DR-18
+     - ``pnm_eco`` used 734 of its 1,500 changed cells. A cone of about 450
+       to 550 added and 160 to 190 removed cells on top would bring the
+       rounded ECO revision to about 1,350 to 1,470 against the base.
+     - serious
+     - ``pnm_eco`` stays as released, with its count against the base.
+       ``pnm_eco_round`` is a later ECO with a changed function and is
+       counted against its own start. Its total against the base is reported
+       beside it.
+     - The change counts of both rounded revisions and the total against the
+       base
+   * - DR-19
+     - A whole-die route session costs 22 to 29 minutes at 31 to 33 GB and a
+       sign-off 22 to 25 GB, so the two cannot overlap on 48 GB. Run one
+       after the other, two more revisions bring a release run from an empty
+       build to about 6 h 56 min.
+     - minor
+     - The target is 6 h 30 min. Only the changed nets are routed, with
+       every other wire held, and views, timing reports and checks run beside
+       the routes.
+     - The release run's stage table
+   * - DR-20
+     - The plan started the rounded revisions from the final routed
+       database, but ``8_final.odb`` holds fill, and the frozen placement
+       then counts every removed filler as a removed start cell.
+     - minor
+     - Each rounded revision starts from the database that its start
+       revision's final stage reads (``7_eco.odb`` for the base, the routed
+       ECO for ``pnm_eco``).
+     - The frozen check of both rounded revisions
+   * - DR-21
+     - Documents that state rounding alone would be wrong for ``pnm`` and
+       ``pnm_eco``, which keep truncating. With s = 7 and p = 64 those give
+       0 and the rounded revisions 1.
+     - minor
+     - Each rule in the specification and the interface names the revisions
+       it holds for.
+     - The testbench of each revision against its own model and cases (the
+       frozen bench for ``pnm`` and ``pnm_eco``, the patched bench with
+       ``+test=round`` for the rounded revisions), and the model's self-test

@@ -422,11 +422,22 @@ AVERAGE and SCALE
      - [19:16]
      - MAG_SHIFT
      - Right shift of the squared magnitude before it is limited to 24 bits.
-       Reset 7.
+       ``pnm`` and ``pnm_eco`` truncate, ``pnm_round`` and ``pnm_eco_round``
+       round half up (see below). Reset 7.
 
 A SCALE write takes effect at once. Frames in the FFT at that moment may use
 either setting, so write SCALE only while no capture runs if you check values
-exactly.
+exactly. In the rounded revisions MAG_SHIFT reaches the magnitude unit one
+core cycle later, which this rule already covers.
+
+With p the squared magnitude of an FFT output and s = MAG_SHIFT, a bin value
+is ``min(p >> s, 2**24 - 1)`` in ``pnm`` and ``pnm_eco``, and
+``min((p + 2**(s-1)) >> s, 2**24 - 1)`` for s >= 1 (``min(p, 2**24 - 1)`` for
+s = 0) in ``pnm_round`` and ``pnm_eco_round``. Truncation biases every value
+by -(2^s - 1) / 2^(s+1) LSB on average (-0.496 LSB at s = 7), and averaging
+keeps that bias, so bins near the noise floor read low, about 30% (1.5 dB)
+at 1.7 LSB. Rounding half up leaves +1 / 2^(s+1) LSB (+0.004 LSB at s = 7).
+The specification (Magnitude) derives both figures.
 
 STATUS
 ~~~~~~

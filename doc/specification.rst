@@ -148,7 +148,8 @@ assertions where marked. The other depths are those of the RTL as it stands and 
      - pre-add, constant products, round and clamp
    * - Magnitude
      - 4
-     - 8x8 partial products, squares, sum, shift and clamp
+     - 8x8 partial products, squares, sum, shift and clamp (shift, rounding
+       increment and clamp in the rounded revisions)
    * - Bin write-back after acceptance by the accumulator
      - at most 6
      - assertion
@@ -328,13 +329,49 @@ testbench and the model load it in the same way.
 Magnitude
 ~~~~~~~~~
 
-The power of an FFT output is computed as follows::
+The power of an FFT output is computed from ``p = re*re + im*im``, which is
+exact and at most 2^31, and s = MAG_SHIFT (SCALE[19:16], reset 7). The
+revisions differ in how the shift treats the dropped bits:
 
-   p = re*re + im*im
-   power = min(p >> MAG_SHIFT, 2**24 - 1)
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
 
-p is exact and at most 2^31. MAG_SHIFT is SCALE[19:16], reset 7. The limit to
-24 bits is silent and is not an overflow event.
+   * - Revisions
+     - Power
+   * - ``pnm``, ``pnm_eco``
+     - ``min(p >> s, 2**24 - 1)`` (truncation)
+   * - ``pnm_round``, ``pnm_eco_round``
+     - ``min((p + 2**(s-1)) >> s, 2**24 - 1)`` for s >= 1, and
+       ``min(p, 2**24 - 1)`` for s = 0 (round half up)
+
+The limit to 24 bits is silent and is not an overflow event. In the rounded
+revisions a value that rounds up to 2^24 is limited to 2^24 - 1. For example,
+p = 64 at s = 7 gives 0 in ``pnm`` and ``pnm_eco`` and 1 in the rounded
+revisions.
+
+Rounding half up equals adding the highest dropped bit after the shift,
+``(p + 2**(s-1)) >> s = (p >> s) + p[s-1]``, so the rounded revisions select
+that bit beside the shift and add it as a 25-bit increment ahead of the limit.
+It stays in the last stage of the unit, so no latency changes. These
+revisions also register MAG_SHIFT on ``clk_core`` beside the magnitude unit
+(four flops, ``shift_core``), because the cross-clock path from the SCALE
+register at the west end had too little slack for the increment (see Clocking).
+
+Each value summed into a bin carries the error of its own rounding, and an
+average of N spectra keeps the mean of that error. With the dropped part
+d = p mod 2^s spread evenly over 0 to 2^s - 1, truncation gives a mean error
+of -(2^s - 1) / 2^(s+1) LSB, which is -0.496 LSB at s = 7. Round half up
+gives ``-d / 2**s`` for d below 2^(s-1) and ``1 - d / 2**s`` otherwise, whose
+mean is +1 / 2^(s+1) LSB, +0.004 LSB at s = 7. A bin 70 dB below full scale
+holds about 1.7 LSB at s = 7 (full scale gives p = 2^31, 2^24 after the
+shift), so truncation reads it about 30% (1.5 dB) low. At such low levels p
+is a sum of two small squares and d is not spread evenly. The reference
+model's self-test measures both rules on noise averaged over N = 256 spectra
+with a mean bin of 1.70 LSB at s = 7: -0.443 LSB truncating and -0.003 LSB
+rounding, with a standard error of 0.0003 LSB. It expects -0.4425 and
+-0.0031 LSB for Gaussian integer components at that level, and fails if the
+rounding error exceeds that expectation by more than five standard errors.
 
 Accumulation and histogram
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -519,6 +556,15 @@ Commands from the AXI side are levels (``cfg_run``, ``cfg_mode``,
 for one clear), and every ``clk_axi`` flop is seen by two consecutive core
 edges. Because the paths are timed, a multi-bit value such as a counter is
 sampled whole and needs no Gray code.
+
+In ``pnm`` and ``pnm_eco``, ``cfg_mag_shift`` feeds the shift of the
+magnitude unit directly. On the base's extracted layout that path, about
+260 to 330 um long, had +78.9 ps of setup slack at SS (to
+``u_mag.mag_power[1]``, with ``clk_axi`` arriving 124 ps after ``clk_core``
+at the two flops), too little for the rounding increment of the rounded
+revisions. Those revisions capture it in four ``clk_core`` flops beside the
+unit (``u_mag.shift_core``), which take one more core cycle, as the
+interface allows after a SCALE write.
 
 The core returns the last toggle value that it acted on. HIST_BUSY reads 1
 while the two differ or the clear runs, which covers the cycles before the
