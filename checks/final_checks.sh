@@ -38,6 +38,7 @@ need=("$dir/8_final.odb" "$dir/8_final.spef" "$sdc_dir/pnm_func.sdc" "$sdc_dir/p
 case "$revision" in
   round|eco_round) need+=("$dir/route/7_round_edits.txt" build/round/src/patched) ;;
 esac
+[ "$revision" = eco_round ] && need+=(build/flow/7_eco.odb)
 missing=0
 for file in "${need[@]}"; do
   if [ ! -f "$file" ]; then
@@ -76,8 +77,14 @@ fi
 case "$revision" in
   round|eco_round)
     check round_exceptions python3 eco/round_exceptions.py $config $dir/route/7_round_edits.txt
+    check change_count env CHANGE_COUNT_START=$dir/route/7_route.odb CHANGE_COUNT_FINAL=$dir/8_final.odb \
+      CHANGE_COUNT_MAX=1500 openroad -exit -no_init checks/change_count.tcl
     ;;
 esac
+if [ "$revision" = eco_round ]; then
+  check "change_count against the base (reported)" env CHANGE_COUNT_START=build/flow/7_eco.odb \
+    CHANGE_COUNT_FINAL=$dir/8_final.odb CHANGE_COUNT_MAX=none openroad -exit -no_init checks/change_count.tcl
+fi
 check vt_share openroad -exit -no_init -db $dir/8_final.odb checks/vt_share.tcl
 check scan_shift bash checks/scan_shift.sh $dir/8_final.odb
 for corner in slow typical fast; do

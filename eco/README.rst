@@ -207,3 +207,94 @@ that holds its ``8_final.odb``, SDC files and ``route/7_route.odb``:
 .. code-block:: sh
 
    signoff run signoff/pnm_eco.toml -D build=FOLDER --only frozen
+
+Rounded-magnitude revisions
+===========================
+
+``pnm_round`` and ``pnm_eco_round`` carry the block's first change of
+function after the netlist freeze: the magnitude unit rounds half up before
+its limit instead of truncating (specification, Magnitude). ``pnm_round``
+is the change on the database that the base's final stage reads
+(``build/flow/7_eco.odb``), ``pnm_eco_round`` the same change on the one
+that the ECO revision's final stage reads (``build/eco/7_route.odb``).
+``pnm`` and ``pnm_eco`` stay as released, and are built and signed off by
+the same targets.
+
+The patch
+---------
+
+``eco/round.patch`` changes the frozen RTL, the reference model, the case
+generator and the testbench. ``make round-src`` copies ``rtl/``, ``model/``
+and ``tb/`` to ``build/round/src``, applies the patch with no fuzz, runs the
+patched model's self-test and writes its cases under
+``build/round/src/tests/cases``. A frozen file that no longer matches the
+patch stops the build there. ``eco/round_design.json`` names the copy, and
+the patched bench reads its cases through ``+cases=``. Both revisions use
+the copy and one synthesis of it, with the base's synthesis script and
+settings (``build/round/1_synth.v``).
+
+The change in ``pnm_mag`` selects the highest dropped bit beside the shift
+and adds it as a 25-bit increment ahead of the limit. It also registers
+MAG_SHIFT in four ``clk_core`` flops beside the unit (``u_mag.shift_core``):
+on the base's extracted layout the cross-clock path from ``cfg_mag_shift``
+to ``mag_power`` had +78.9 ps at SS, which the increment does not fit
+(``runs/round.rst``).
+
+The edits
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Step
+     - What it does
+   * - ``eco/round_registers.py``
+     - Reads the frozen and the patched RTL with Yosys, turns every register
+       into a free input and a next-state output, and proves each next-state
+       function equal between the two. The ones left unproven are the
+       changed registers; registers that only the patched RTL has are
+       added. Output: ``build/round/registers.txt``
+   * - ``eco/round_cones.py``
+     - Takes the fan-in cones of the changed and added registers' data pins
+       from the patched synthesis, up to register, macro and port outputs.
+       Output: ``build/round/cones.json``
+   * - ``eco/round_edits.tcl``
+     - The edits of the flow's ECO stage on the start database. It traces
+       the old cone back from the changed registers, adds the new
+       registers as scan flops on the nearest ungated ``clk_core`` leaf and
+       stitches them into that leaf's chain, copies the new cone's gates and
+       nets in, joins the registers' data pins to it, removes the old
+       gates that then drive nothing, and places the new cells next to what
+       they connect to. A leaf that the old cone read through buffers is
+       read at the buffer nearest to the unit, so no new wire crosses the
+       die. It writes the list of removed gates and added registers to
+       ``route/7_round_edits.txt``
+   * - Flow's ECO stage (``flow/scripts/eco.tcl``)
+     - Extraction of the start, the edits, setup, hold and slew repair on
+       extracted parasitics with every other cell locked, and routing of the
+       changed nets only, each in a session of its own, as for the ECO
+       revision
+
+Every object is found by query, so the same script serves both start
+databases. ``make pnm_round`` and ``make pnm_eco_round`` build each
+revision to its views under ``build/round/LEVEL``, and
+``make LEVEL-timing-reports`` writes its timing reports.
+
+Sign-off
+--------
+
+``signoff/pnm_round.toml`` includes ``signoff/pnm_round.limits.toml`` and
+the base's locked limits; ``signoff/pnm_eco_round.toml`` puts the ECO
+revision's limits ahead of those, so its port entries bind. ``files.synth``
+is the patched synthesis and the design is the patched copy, so ``equiv``
+and ``rtl`` prove the new function. The ``[frozen]`` table of each keeps the
+clock tree, the placement of every start cell, every pin with its edge and
+order, and the outline against the revision's start. Its exceptions are the
+removed gates and the added registers, written by
+``eco/round_exceptions.py --write`` from the ECO's list; the revision's
+final checks fail if the two differ. The goal ``round_changed_cells`` adds
+the cells added, removed, resized and moved against the start and must be
+at most 1,500; ``checks/change_count.tcl`` counts the same from the two
+databases, each cell once, and for ``pnm_eco_round`` also reports the total
+against the base.

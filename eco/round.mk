@@ -150,3 +150,31 @@ $(eval $(call round_level,pnm_round,$(FLOW_BUILD_DIR)/$(FINAL_SOURCE),$(CURDIR)/
 $(eval $(call round_level,pnm_eco_round,$(ECO_DIR)/7_route.odb,$(ECO_DIR)))
 
 round-revisions: $(ROUND_LEVELS)
+
+# Paths from MAG_SHIFT to the magnitude unit at SS
+# On the base's final layout and on each rounded revision's, with the
+# parasitics of its slow view.
+# $(1): design name, $(2): build folder, $(3): views folder, $(4): SDC folder
+define shift_paths
+	mkdir -p $(ROUND_DIR)/shift_paths
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
+	  WORK_HOME=$(2)/orfs FLOW_BUILD_DIR=$(2) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	  run RUN_SCRIPT=$(CURDIR)/eco/shift_paths.tcl RUN_LOG_NAME_STEM=10_shift_paths CORNERS=slow \
+	  SHIFT_PATHS_DESIGN=$(1) SHIFT_PATHS_SPEF=$(3)/pnm_slow.spef SHIFT_PATHS_SDC=$(4)/pnm_func.sdc \
+	  SHIFT_PATHS_REPORT=$(ROUND_DIR)/shift_paths/$(1).rpt NUM_CORES=4
+endef
+
+.PHONY: round-shift-paths
+round-shift-paths: $(FLOW_STAMPS)/views.done $(ROUND_DIR)/pnm_round/views.done $(ROUND_DIR)/pnm_eco_round/views.done
+	$(call shift_paths,pnm,$(FLOW_BUILD_DIR),$(VIEWS_DIR),$(CURDIR)/flow)
+	$(call shift_paths,pnm_round,$(ROUND_DIR)/pnm_round,$(ROUND_DIR)/pnm_round/views,$(ROUND_DIR)/pnm_round)
+	$(call shift_paths,pnm_eco_round,$(ROUND_DIR)/pnm_eco_round,$(ROUND_DIR)/pnm_eco_round/views,$(ROUND_DIR)/pnm_eco_round)
+
+# Floorplan pictures of the rounded revisions
+# Cells that the revision's start lacks are drawn in orange.
+.PHONY: round-pictures
+round-pictures: $(ROUND_DIR)/pnm_round/8_final.gds $(ROUND_DIR)/pnm_eco_round/8_final.gds
+	$(foreach level,$(ROUND_LEVELS),PICTURE_ODB=$(ROUND_DIR)/$(level)/8_final.odb \
+	  PICTURE_START=$(ROUND_DIR)/$(level)/route/7_route.odb PICTURE_DUMP=$(ROUND_DIR)/$(level)/8_final.boxes \
+	  openroad -exit -no_init $(FLOW_SCRIPTS)/layout_dump.tcl && \
+	  python3 $(FLOW_SCRIPTS)/layout_picture.py $(ROUND_DIR)/$(level)/8_final.boxes $(CURDIR)/runs/$(level)_final.png &&) true

@@ -40,7 +40,7 @@ eco-picture-final: $(ECO_DIR)/8_final.gds
 eco-picture-wiring: $(ECO_DIR)/8_final.gds
 	python3 $(FLOW_SCRIPTS)/gds_picture.py $< $(ECO_PICTURE_WIRING)
 
-# Summary of both revisions' timing reports against the sign-off's figures
+# Summary of every revision's timing reports against the sign-off's figures
 # Fails if a report or a sign-off figure is missing, or a figure differs.
 .PHONY: timing-summary
 timing-summary:

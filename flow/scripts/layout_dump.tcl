@@ -4,6 +4,18 @@ read_db $::env(PICTURE_ODB)
 set block [ord::get_db_block]
 set out [open $::env(PICTURE_DUMP) w]
 
+# Name the cells of a start database, if one is given
+# Cells that the start lacks are then drawn as ECO cells.
+set start_cells [dict create]
+if { [info exists ::env(PICTURE_START)] && $::env(PICTURE_START) ne "" } {
+  set start_db [odb::dbDatabase_create]
+  odb::read_db $start_db $::env(PICTURE_START)
+  foreach inst [[[$start_db getChip] getBlock] getInsts] {
+    dict set start_cells [$inst getName] 1
+  }
+  odb::dbDatabase_destroy $start_db
+}
+
 proc box_line { out kind box {name ""} } {
   puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax] $name"
 }
@@ -22,6 +34,8 @@ foreach inst [$block getInsts] {
   } elseif { [$master getType] eq "CORE_SPACER" || [string match FILLER* [$master getName]]
              || [string match DECAP* [$master getName]] } {
     continue
+  } elseif { [$inst isPlaced] && [dict size $start_cells] && ![dict exists $start_cells [$inst getName]] } {
+    box_line $out eco [$inst getBBox]
   } elseif { [$inst isPlaced] } {
     box_line $out cell [$inst getBBox]
   }

@@ -1,11 +1,11 @@
-"""Summary of the timing reports of both revisions, against the sign-off's figures.
+"""Summary of the timing reports of every revision, against the sign-off's figures.
 
 usage: timing_summary.py BUILD_DIR
 
-Reads the reports of make timing-reports and make eco-timing-reports
-(BUILD_DIR/views/timing and BUILD_DIR/eco/views/timing) and the sign-off
-reports of both revisions (BUILD_DIR/signoff/pnm/report.json and
-BUILD_DIR/signoff/pnm_eco/report.json). Prints an RST table of worst setup
+Reads the reports of make timing-reports, eco-timing-reports and
+LEVEL-timing-reports (BUILD_DIR/views/timing, BUILD_DIR/eco/views/timing and
+BUILD_DIR/round/LEVEL/views/timing) and the sign-off report of each revision
+(BUILD_DIR/signoff/NAME/report.json). Prints an RST table of worst setup
 and hold slack per revision, mode and corner, and a line per figure that
 differs from the sign-off's by more than 0.05 ps. Exits with 1 if a figure
 differs, a report or figure is missing, or a line cannot be read.
@@ -19,7 +19,9 @@ import sys
 CORNERS = [("slow", "SS"), ("typical", "TT"), ("fast", "FF")]
 MODES = ["func", "shift"]
 REVISIONS = [("pnm", "views/timing", "signoff/pnm/report.json"),
-             ("pnm_eco", "eco/views/timing", "signoff/pnm_eco/report.json")]
+             ("pnm_eco", "eco/views/timing", "signoff/pnm_eco/report.json"),
+             ("pnm_round", "round/pnm_round/views/timing", "signoff/pnm_round/report.json"),
+             ("pnm_eco_round", "round/pnm_eco_round/views/timing", "signoff/pnm_eco_round/report.json")]
 
 
 def read_report(path):

@@ -1,0 +1,123 @@
+Rounded magnitude: patch and functional ECO
+===========================================
+
+This record covers the patch that makes the magnitude unit round half up,
+its tests, and the functional ECO that puts it into the routed layouts of
+both released revisions as ``pnm_round`` and ``pnm_eco_round``. The method
+is in ``eco/README.rst`` (Rounded-magnitude revisions); the rules and their
+bias in the specification (Magnitude).
+
+Shift path before the patch
+---------------------------
+
+The slack of the paths from ``cfg_mag_shift`` to ``mag_power`` was read on
+the base's final layout with the parasitics of its slow view, before the RTL
+patch was written (``eco/shift_paths.tcl``, report
+``build/round/shift_paths/pnm.rpt``)::
+
+   Endpoint                              Delay  Delay  Slack
+   u_mag.mag_power[1]$_SDFFCE_PP1P_/D (SDFHx1_ASAP7_75t_L) 1296.2 1217.3   78.9 (MET)
+   u_mag.mag_power[12]$_SDFFCE_PP1P_/D (SDFHx1_ASAP7_75t_L) 1295.6 1210.8   84.8 (MET)
+
+The worst path launches at 529.3 ps (``clk_axi`` tree) and is captured at
+1,346.0 ps less 30 ps of uncertainty (``clk_core`` tree at 405.0 ps), so the
+trees alone take 124 ps of the period. Of its 610 ps of data delay, three
+wire repeaters from the west end take 227 ps and nine gates of the shift and
+limit the rest. The rounding increment adds a carry over 24 bits (about 5
+levels of prefix logic and an XOR, 100 to 150 ps at SS) to the shift and
+limit, more than the 78.9 ps left. The patch therefore registers MAG_SHIFT
+in four ``clk_core`` flops beside the unit, which also takes the wire and
+the tree offset off the increment's path.
+
+Patch and tests
+---------------
+
+``make round-src`` applies ``eco/round.patch`` to copies of ``rtl/``,
+``model/`` and ``tb/``. The patched model's self-test measures the mean
+error of averaged bins on noise (256 spectra, 68 LSB rms at the input, mean
+bin 1.702 LSB at s = 7), against the exact power::
+
+   truncating -0.4428 LSB (expected -0.4425), rounding -0.0029 LSB (expected -0.0031, bound 0.0045)
+
+The bound is the expectation for Gaussian integer components plus five
+standard errors (0.00028 LSB). The generated cases hold every special value
+that the bench must see, and the generator stops if a case set loses them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 10 30
+
+   * - Value
+     - Case
+     - s
+     - Bins
+   * - Dropped bits exactly one half
+     - ``round7``, ``round15``, ``impulse``, ``fullscale``
+     - 7, 15, 6, 3
+     - 208, 32, 1,792, 1,493
+   * - s = 0
+     - ``noise``, ``clamp``
+     - 0
+     - every bin
+   * - s = 15
+     - ``round15``
+     - 15
+     - 12,364 rounded up
+   * - Rounds up to 2^24 and is limited
+     - ``limit``
+     - 6
+     - 28
+
+The patched bench adds ``+test=round``: the three new cases at one spectrum
+an average and averages of 3 and 2, then a SCALE write in the middle of
+frame 2 of 6, in both directions between s = 7 and 15. Frame 0 must match
+the old setting, frames 3 to 5 the new one, and each bin of frames 1 and 2
+either.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Run
+     - Result
+   * - Patched bench on the patched copy (``make round-bench``)
+     - 12 of 12 runs pass
+   * - Patched bench on the frozen RTL (``make round-bench-frozen``)
+     - 6 of 12 runs fail, as they must: ``average``, ``rxmer``, ``drain``,
+       ``resets``, ``overflow`` and ``round`` (first line of ``average``:
+       "average 0 beat 155 lane 2 (bin 2916): expected 00000020, got
+       0000001f", case tones, s = 7). The runs that pass use s = 0 or
+       check the histogram.
+   * - Coverage on the patched copy (``signoff``)
+     - 98.2% of lines, 97.7% of branches
+   * - Mutants on the patched copy (``signoff``)
+     - 29 of 30 and 19 of 20 caught
+   * - Random starts on the patched copy (``checks/random_start.sh``)
+     - 48 runs pass (12 runs x 3 random starts and all ones); the planted
+       histogram fault is caught
+   * - Four-state reset check on the patched copy (``checks/xprop.sh``)
+     - passes
+
+The two surviving mutants cannot be caught by a test within the
+interface's rules. In ``pnm_fft_twiddle.sv`` bit 5 of -cos stuck at 0 in the
+third group's twiddle changes nothing, since the only exponent of that
+twiddle in its fourth quadrant is 49, whose value (-32,610) already has bit
+5 at 0. In ``pnm_mag.sv`` a lost reset of ``stage_valid`` is flushed by the
+FFT's cleared output valid within 3 of the 16 cycles of the shortest core
+reset, while the accumulator is held in reset. No rounding mutant was
+drawn, so five were made by hand in scratch copies (limit removed, wrong
+rounding bit, a 1 added at s = 0, bit 14 dropped from the rounding select,
+ties rounded down), and the bench caught each.
+
+Changed registers and cones
+---------------------------
+
+``eco/round_registers.py`` compared the next-state function of every
+register of the frozen and the patched RTL with Yosys: 58,341 points, 58,165
+proven equal and 176 not. The 176 are the 24 bits of ``u_mag.mag_power``
+under each of the six names that its wires carry through the hierarchy, and
+the 32 bits of the wire ``u_mag.power_shifted``. ``u_mag.shift_core`` is
+added and no register is removed. ``eco/round_cones.py`` took the cones of
+the 24 ``mag_power`` flops and the four new flops from the patched
+synthesis: 349 gates. Two synthesis runs of the patched copy gave the same
+netlist.
