@@ -80,7 +80,7 @@ begin early signoff run signoff/pnm.toml --early build/flow/4_1_place_gp.odb -j 
 # Constraints of the later revisions on the same placement
 # Each revision's SDCs are made first: the ECO revision's by its patches,
 # the rounded revisions' as copies of their starts'.
-here=$(pwd)
+here=$(pwd -P)
 step revision_sdc make -s $here/build/eco/pnm_func.sdc $here/build/eco/pnm_shift.sdc \
   $here/build/round/pnm_round/pnm_func.sdc $here/build/round/pnm_round/pnm_shift.sdc \
   $here/build/round/pnm_eco_round/pnm_func.sdc $here/build/round/pnm_eco_round/pnm_shift.sdc

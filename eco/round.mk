@@ -9,6 +9,10 @@ ROUND_CONES = $(ROUND_DIR)/cones.json
 ROUND_SETTINGS = $(BACKEND_SETTINGS) $(CURDIR)/eco/round.mk
 ROUND_LEVELS = pnm_round pnm_eco_round
 
+# Nets that the router re-wires beside the ECO are accepted within this
+# distance (um) of the ECO's cells (eco/round_route.tcl)
+ROUND_REWIRE_MARGIN = 10
+
 # Frozen files that the patch applies to
 ROUND_FROZEN = $(sort $(wildcard $(CURDIR)/rtl/*.sv) $(wildcard $(CURDIR)/model/*.py) $(CURDIR)/model/README.rst \
   $(wildcard $(CURDIR)/tb/*.sv) $(wildcard $(CURDIR)/tb/macros/*.v))
@@ -67,6 +71,16 @@ $(ROUND_CONES): $(ROUND_DIR)/1_synth.v $(ROUND_DIR)/registers.txt $(CURDIR)/eco/
 	    read_verilog $(ROUND_DIR)/1_synth.v; write_json $(ROUND_DIR)/1_synth.json"
 	$(PYTHON) eco/round_cones.py $(ROUND_DIR)/1_synth.json --registers $(ROUND_DIR)/registers.txt --cones $@
 
+# Route sessions of an ECO round until one writes 7_eco.odb
+# $(1): the round's folder, $(2): the ORFS command
+define round_route_sessions
+for session in $(ECO_ROUTE_SESSIONS); do \
+	  test -f $(1)/7_eco.odb || $(2) WORK_HOME=$(1)/orfs FLOW_BUILD_DIR=$(1) run \
+	    RUN_SCRIPT=$(CURDIR)/eco/round_route.tcl RUN_LOG_NAME_STEM=7_eco_route_$$session ECO_STEP=route NUM_CORES=4 \
+	    ROUTE_CORES=$(ROUTE_CORES) ROUND_REWIRE_MARGIN=$(ROUND_REWIRE_MARGIN) || exit 1; \
+	done; test -f $(1)/7_eco.odb
+endef
+
 # One revision's build
 # $(1): level, $(2): start database, $(3): folder of its start's SDCs
 define round_level
@@ -76,9 +90,9 @@ $(1)_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 
 $(eval $(call round_stamp,$(1)_start,,$(2)))
 $(eval $(call round_stamp,$(1)_route,$(ROUND_SETTINGS) $(ROUND_EDITS) $(FLOW_SCRIPTS)/eco.tcl \
-  $(FLOW_SCRIPTS)/scan_reorder.tcl $(FLOW_SCRIPTS)/tree_report.tcl, \
+  $(CURDIR)/eco/round_route.tcl $(FLOW_SCRIPTS)/scan_reorder.tcl $(FLOW_SCRIPTS)/tree_report.tcl, \
   $(ROUND_DIR)/$(1)/route/7_route.odb $(ROUND_CONES) $(ROUND_DIR)/$(1)/pnm_func.sdc $(ROUND_DIR)/$(1)/pnm_shift.sdc, \
-  ROUTE_CORES ECO_HOLD_MARGIN ECO_ROUTE_END_ITER))
+  ROUTE_CORES ECO_HOLD_MARGIN ECO_ROUTE_END_ITER ROUND_REWIRE_MARGIN))
 $(eval $(call round_stamp,$(1)_final,$(ROUND_SETTINGS) $(FLOW_SCRIPTS)/final.tcl, \
   $(ROUND_DIR)/$(1)/7_route.odb $(ROUND_DIR)/$(1)/pnm_func.sdc, \
   ROUTE_CORES FINAL_FILL_CELLS))
@@ -98,20 +112,36 @@ $(ROUND_DIR)/$(1)/route/7_route.odb: $(ROUND_STAMPS)/$(1)_start.sha
 	cp $(2) $$@
 
 # Functional ECO: the edits, repair and routing of the changed nets
-# The flow's ECO stage in its three kinds of session, as for the ECO revision
-$(ROUND_DIR)/$(1)/7_route.odb: $(ROUND_STAMPS)/$(1)_route.sha
-	rm -f $(ROUND_DIR)/$(1)/route/7_eco.odb $(ROUND_DIR)/$(1)/route/7_eco_partial.odb
+# The flow's ECO stage in its three kinds of session, as for the ECO
+# revision; the route sessions run eco/round_route.tcl, the flow's route
+# step with its allowance for nets that the router re-wires beside the ECO.
+$(ROUND_DIR)/$(1)/route/7_eco.odb: $(ROUND_STAMPS)/$(1)_route.sha
+	rm -f $$@ $(ROUND_DIR)/$(1)/route/7_eco_partial.odb
 	$$($(1)_ORFS) WORK_HOME=$(ROUND_DIR)/$(1)/route/orfs FLOW_BUILD_DIR=$(ROUND_DIR)/$(1)/route run \
 	  RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=7_eco_extract ECO_STEP=extract NUM_CORES=4
 	$$($(1)_ORFS) WORK_HOME=$(ROUND_DIR)/$(1)/route/orfs FLOW_BUILD_DIR=$(ROUND_DIR)/$(1)/route run \
 	  RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=7_eco_repair ECO_STEP=repair NUM_CORES=4 \
 	  ECO_EDITS_TCL=$(ROUND_EDITS) ROUND_CONES=$(ROUND_CONES)
-	for session in $(ECO_ROUTE_SESSIONS); do \
-	  test -f $(ROUND_DIR)/$(1)/route/7_eco.odb || $$($(1)_ORFS) WORK_HOME=$(ROUND_DIR)/$(1)/route/orfs \
-	    FLOW_BUILD_DIR=$(ROUND_DIR)/$(1)/route run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl \
-	    RUN_LOG_NAME_STEM=7_eco_route_$$$$session ECO_STEP=route NUM_CORES=4 ROUTE_CORES=$(ROUTE_CORES) || exit 1; \
-	done
-	cp $(ROUND_DIR)/$(1)/route/7_eco.odb $$@
+	$$(call round_route_sessions,$(ROUND_DIR)/$(1)/route,$$($(1)_ORFS))
+
+# Timing ECO on the extracted layout of the functional ECO
+# The functional ECO's repair times the new nets without wires, and after
+# routing the rounding cone was short at SS (runs/round.rst). A second round
+# of the same stage, without edits, repairs it on extracted parasitics.
+$(eval $(call round_stamp,$(1)_timing,$(ROUND_SETTINGS) $(FLOW_SCRIPTS)/eco.tcl $(CURDIR)/eco/round_route.tcl \
+  $(FLOW_SCRIPTS)/scan_reorder.tcl $(FLOW_SCRIPTS)/tree_report.tcl, \
+  $(ROUND_DIR)/$(1)/route/7_eco.odb $(ROUND_DIR)/$(1)/pnm_func.sdc $(ROUND_DIR)/$(1)/pnm_shift.sdc, \
+  ROUTE_CORES ECO_HOLD_MARGIN ECO_ROUTE_END_ITER ROUND_REWIRE_MARGIN))
+$(ROUND_DIR)/$(1)/7_route.odb: $(ROUND_STAMPS)/$(1)_timing.sha
+	mkdir -p $(ROUND_DIR)/$(1)/timing
+	rm -f $(ROUND_DIR)/$(1)/timing/7_eco.odb $(ROUND_DIR)/$(1)/timing/7_eco_partial.odb
+	cp $(ROUND_DIR)/$(1)/route/7_eco.odb $(ROUND_DIR)/$(1)/timing/7_route.odb
+	$$($(1)_ORFS) WORK_HOME=$(ROUND_DIR)/$(1)/timing/orfs FLOW_BUILD_DIR=$(ROUND_DIR)/$(1)/timing run \
+	  RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=7_eco_extract ECO_STEP=extract NUM_CORES=4
+	$$($(1)_ORFS) WORK_HOME=$(ROUND_DIR)/$(1)/timing/orfs FLOW_BUILD_DIR=$(ROUND_DIR)/$(1)/timing run \
+	  RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=7_eco_repair ECO_STEP=repair NUM_CORES=4 ECO_EDITS_TCL=
+	$$(call round_route_sessions,$(ROUND_DIR)/$(1)/timing,$$($(1)_ORFS))
+	cp $(ROUND_DIR)/$(1)/timing/7_eco.odb $$@
 
 # Fill, final database and GDS
 $(ROUND_DIR)/$(1)/8_final.gds: $(ROUND_STAMPS)/$(1)_final.sha

@@ -121,3 +121,50 @@ added and no register is removed. ``eco/round_cones.py`` took the cones of
 the 24 ``mag_power`` flops and the four new flops from the patched
 synthesis: 349 gates. Two synthesis runs of the patched copy gave the same
 netlist.
+
+First functional ECO on the base
+--------------------------------
+
+The first ECO on ``build/flow/7_eco.odb`` traced 235 gates behind the 24
+``mag_power`` flops, added the 349 gates of the new cone and the four
+``shift_core`` flops (on the ungated leaf ``clknet_leaf_107_clk_core_regs``,
+stitched ahead of ``u_acc.u_rxmer.stage1_lane[1]``), and removed 223 old
+gates; 12 still drive other logic. The repair after the edits saw 10
+endpoints at -5.6 ps and mended them with one Vt swap, since the new nets had
+no parasitics and were timed with pin loads alone.
+
+Two route sessions of 24 and 22 minutes (31 GB) routed the changed nets. The
+first left three router markers, and the four nets they named were routed
+again in the second. The flow's route step then stopped, because the
+router's repair passes had also re-wired 25 nets that the ECO did not change,
+among them four clock nets, all beside the new cone::
+
+   Error: eco.tcl, 621 The ECO route changed the wires of 25 nets that the ECO did not change:
+   _001694_ _001697_ ... clknet_2_2_0_clk_core_regs clknet_3_5_0_clk_core_regs ...
+
+``eco/round_route.tcl`` is therefore the route step of the rounded revisions:
+the flow's step, which still refuses any re-wired net whose pins lie away
+from the ECO's cells (10 um round them), and which lists the others in
+``7_eco_rewired.txt`` as changed nets. The 25 nets lay within the ECO's area
+(344 to 372 um by 13.5 to 48.6 um) and were accepted. Extracted, the layout
+missed setup by 229.9 ps at SS on 24 endpoints, all ``mag_power``::
+
+   Startpoint: u_mag.shift_core[0]$_DFF_P_
+   Endpoint: u_mag.mag_power[19]$_SDFFCE_PP1P_
+   461.3  launch clock      531.9  shift_core QN
+   1528.2 data arrival      1298.3 data required     -229.9 slack (VIOLATED)
+
+The path runs through 27 gates: buffers of the shift, the shift's muxes, then
+nine ``AND3x1`` and ``AND2x2`` gates in a row that ABC made of the
+increment's carry, each 40 to 60 ps at SS with slews of 50 to 70 ps. With
+pin loads alone the same gates had timed about 220 ps faster. Two changes
+follow:
+
+- ``eco/round_edits.tcl`` gives every net that a new cell drives the
+  capacitance of a wire as long as its pins' half-perimeter (0.19 fF/um), so
+  that the repair after the edits sees the cone's loads. With it the repair
+  saw -34.1 ps on 10 endpoints before its moves.
+- A second round of the flow's ECO stage, without edits, repairs setup, hold
+  and slew on the extracted layout of the first and routes what it changes
+  (``timing/`` in the revision's folder), as the base's own routed ECO
+  does.
