@@ -127,8 +127,10 @@ $(ROUND_DIR)/$(1)/route/7_eco.odb: $(ROUND_STAMPS)/$(1)_route.sha
 # Timing ECO on the extracted layout of the functional ECO
 # The functional ECO's repair times the new nets without wires, and after
 # routing the rounding cone was short at SS (runs/round.rst). A second round
-# of the same stage, without edits, repairs it on extracted parasitics.
+# of the same stage, without edits, repairs it on extracted parasitics,
+# after a whole global route has given every net its guides again.
 $(eval $(call round_stamp,$(1)_timing,$(ROUND_SETTINGS) $(FLOW_SCRIPTS)/eco.tcl $(CURDIR)/eco/round_route.tcl \
+  $(CURDIR)/eco/round_guides.tcl \
   $(FLOW_SCRIPTS)/scan_reorder.tcl $(FLOW_SCRIPTS)/tree_report.tcl, \
   $(ROUND_DIR)/$(1)/route/7_eco.odb $(ROUND_DIR)/$(1)/pnm_func.sdc $(ROUND_DIR)/$(1)/pnm_shift.sdc, \
   ROUTE_CORES ECO_HOLD_MARGIN ECO_ROUTE_END_ITER ROUND_REWIRE_MARGIN))
@@ -136,6 +138,8 @@ $(ROUND_DIR)/$(1)/7_route.odb: $(ROUND_STAMPS)/$(1)_timing.sha
 	mkdir -p $(ROUND_DIR)/$(1)/timing
 	rm -f $(ROUND_DIR)/$(1)/timing/7_eco.odb $(ROUND_DIR)/$(1)/timing/7_eco_partial.odb
 	cp $(ROUND_DIR)/$(1)/route/7_eco.odb $(ROUND_DIR)/$(1)/timing/7_route.odb
+	$$($(1)_ORFS) WORK_HOME=$(ROUND_DIR)/$(1)/timing/orfs FLOW_BUILD_DIR=$(ROUND_DIR)/$(1)/timing run \
+	  RUN_SCRIPT=$(CURDIR)/eco/round_guides.tcl RUN_LOG_NAME_STEM=7_eco_guides NUM_CORES=$(ROUTE_CORES)
 	$$($(1)_ORFS) WORK_HOME=$(ROUND_DIR)/$(1)/timing/orfs FLOW_BUILD_DIR=$(ROUND_DIR)/$(1)/timing run \
 	  RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=7_eco_extract ECO_STEP=extract NUM_CORES=4
 	$$($(1)_ORFS) WORK_HOME=$(ROUND_DIR)/$(1)/timing/orfs FLOW_BUILD_DIR=$(ROUND_DIR)/$(1)/timing run \

@@ -212,3 +212,23 @@ clocks unless the stage says otherwise.
        bars; record check passed; databases byte-identical to release 1.0's
      - 12,486 um2 (87,505 cells); ``pnm_eco`` 12,572 um2 (88,027 cells)
      - ``signoff.rst``, ``timing.rst``
+   * - pnm_round 1
+     - functional ECO on the base's ``7_eco.odb`` (rounding cone from the
+       patched synthesis), new nets timed with pin loads; two route sessions
+     - -229.9 ps, extracted
+     - -4,497 ps (stage's report)
+     - +17.9 ps at SS, +5.2 ps at FF, extracted
+     - 0
+     - 0 router violations; 25 untouched nets re-wired inside the ECO's area
+     -
+     - ``round.rst``
+   * - pnm_round 2
+     - the same with estimated wire loads on the new nets; two route
+       sessions; timing round stopped by RSZ-0074 at -123.7 ps
+     - -188.7 ps, extracted
+     - -3,512 ps (stage's report)
+     - +17.8 ps at SS, +5.2 ps at FF, extracted
+     - 0
+     - 0 router violations; 125 untouched nets re-wired inside the ECO's area
+     -
+     - ``round.rst``

@@ -168,3 +168,67 @@ follow:
   and slew on the extracted layout of the first and routes what it changes
   (``timing/`` in the revision's folder), as the base's own routed ECO
   does.
+
+With the estimated wire loads the first ECO was made again. Its repair saw
+-34.1 ps on 10 endpoints and mended them with 7 resizes (3 up, 4 Vt swaps)
+on the new cells. The same edits came out (349 gates and 4 flops added, 223
+gates removed, 395 nets changed). Routing took two sessions of 28 and 27
+minutes; the first left four markers, whose nets the second routed again.
+The router re-wired 125 nets that the ECO did not change, all within the
+ECO's area, and ``eco/round_route.tcl`` accepted them. Extracted, setup at
+SS missed by 188.7 ps on the same 24 endpoints; hold, the fast corner and
+shift mode were met (hold +17.8 ps at SS, +5.2 ps at FF)::
+
+   After the ECO
+   Functional mode
+   Worst setup slack slow: -188.7 ps, 24 failing endpoints
+   Worst hold slack slow: 17.8 ps, 0 failing endpoints
+   Worst setup slack fast: 273.1 ps, 0 failing endpoints
+   Worst hold slack fast: 5.2 ps, 0 failing endpoints
+
+Timing round
+------------
+
+The second round started with a whole global route of the first round's
+output (``eco/round_guides.tcl``, about a minute) and extracted it
+(-188.7 ps, as above). Its repair resized 9 gates in its first 10 moves and
+reached -123.7 ps, then stopped on a net of the new cone::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'eco_round_292/Y'
+   and net 'eco_round_n292' at grid (357675, 28785): found route to 2 pins, expected 10
+
+The same stop came without the whole global route, so the guides are not its
+cause; the repair's buffering move cannot rebuild that 10-pin net from the
+incremental global route.
+
+Two trials on the same database, in a scratch folder and not part of the
+flow, gave the same stop after the same 9 resizes: a sizing-only repair
+(``repair_timing -skip_buffering``) ahead of the stage's own, and a repair
+with the incremental global route ended first. The repair therefore rebuilds
+the resized gates' nets from the global router's routes whatever the moves,
+and the 10-pin net of ``eco_round_292`` cannot be rebuilt from them.
+
+What stands and what is next
+----------------------------
+
+``pnm_round`` is routed but not signed off: setup at SS is 188.7 ps short on
+the 24 ``mag_power`` endpoints. ``pnm_eco_round`` was taken to its ECO's
+repair (the same edits: 349 gates and 4 flops added, 223 gates removed) and
+not routed, since it would meet the same path. Neither revision was judged
+by ``signoff``. The next steps:
+
+- Give the increment a shallower structure than nine AND gates in a row:
+  synthesis maps the cone against the whole period without the wires or the
+  tree's offsets, so it trades depth for area there. A cone that meets the
+  path on the extracted layout, still proved by ``equiv`` against the
+  patched synthesis, or the rounding constant added one stage earlier (the
+  stage into ``power_full`` had +43.0 ps at SS on the base), are the
+  candidates.
+- Make the timing round's repair work on the routed cone (RSZ-0074 above).
+- Then route ``pnm_eco_round``, sign off both, ``make record`` for their
+  rows, and ``make release``.
+
+CI with the rounded revisions' steps (``.ci/run`` on a clean clone of commit
+9a500ab, beside a route session of ``pnm_round``): 13 steps passed in
+1,615 s, among them the copy's lock, design and bench under ``signoff``
+and ``signoff run --early`` of all four revisions on the base's placement.
