@@ -255,10 +255,19 @@ The edits
        function equal between the two. The ones left unproven are the
        changed registers; registers that only the patched RTL has are
        added. Output: ``build/round/registers.txt``
+   * - ``eco/round_cone_synth.tcl``
+     - Maps the patched magnitude unit alone with the base's synthesis steps
+       and a delay target of 300 ps (``ROUND_CONE_DELAY``). The whole
+       synthesis maps every path against the 941 ps period without wires or
+       the trees' offsets, and made the rounding increment nine gates in a
+       row that missed setup by 188.7 ps after routing (``runs/round.rst``).
+       Output: ``build/round/pnm_mag.json``
    * - ``eco/round_cones.py``
-     - Takes the fan-in cones of the changed and added registers' data pins
-       from the patched synthesis, up to register, macro and port outputs.
-       Output: ``build/round/cones.json``
+     - Takes the fan-in cones of the changed registers' data pins from the
+       unit mapped alone, and those of the added registers from the patched
+       synthesis, up to register, macro and port outputs, with every leaf
+       checked against the patched synthesis's names and kinds. Output:
+       ``build/round/cones.json``
    * - ``eco/round_edits.tcl``
      - The edits of the flow's ECO stage on the start database. It traces
        the old cone back from the changed registers, adds the new
@@ -272,9 +281,15 @@ The edits
        ``route/7_round_edits.txt``
    * - Flow's ECO stage (``flow/scripts/eco.tcl``)
      - Extraction of the start, the edits, setup, hold and slew repair on
-       extracted parasitics with every other cell locked, and routing of the
-       changed nets only, each in a session of its own, as for the ECO
-       revision
+       extracted parasitics with every other cell locked (the new nets with
+       an estimated wire load), and routing of the changed nets only, each in
+       a session of its own, as for the ECO revision. The route sessions run
+       ``eco/round_route.tcl``, which also accepts nets that the router
+       re-wired inside the ECO's area and lists them
+   * - Timing round
+     - The same stage without edits on the extracted result, after a whole
+       global route has given every net its guides again
+       (``eco/round_guides.tcl``)
 
 Every object is found by query, so the same script serves both start
 databases. ``make pnm_round`` and ``make pnm_eco_round`` build each

@@ -64,12 +64,22 @@ $(ROUND_DIR)/registers.txt: $(ROUND_SRC)/patched $(CURDIR)/eco/round_registers.p
   $(CURDIR)/eco/round_design.json
 	$(PYTHON) eco/round_registers.py --frozen design.json --patched eco/round_design.json \
 	  --macros $(wildcard tb/macros/*.v) --work $(ROUND_DIR)/registers --report $@
-$(ROUND_CONES): $(ROUND_DIR)/1_synth.v $(ROUND_DIR)/registers.txt $(CURDIR)/eco/round_cones.py
+# The changed unit is also mapped alone against ROUND_CONE_DELAY, and its
+# cones replace the whole synthesis's (eco/round_cone_synth.tcl).
+ROUND_CONE_DELAY = 300
+$(ROUND_CONES): $(ROUND_DIR)/1_synth.v $(ROUND_DIR)/registers.txt $(CURDIR)/eco/round_cones.py \
+  $(CURDIR)/eco/round_cone_synth.tcl $(CURDIR)/eco/round.mk
 	libs=$$($(ROUND_SYNTH_ORFS) print-LIB_FILES | sed -n 's/^LIB_FILES: //p'); \
 	  test -n "$$libs" || { echo "no Liberty files"; exit 1; }; \
 	  yosys -q -p "$$(for lib in $$libs; do printf 'read_liberty -lib %s; ' $$lib; done) \
-	    read_verilog $(ROUND_DIR)/1_synth.v; write_json $(ROUND_DIR)/1_synth.json"
-	$(PYTHON) eco/round_cones.py $(ROUND_DIR)/1_synth.json --registers $(ROUND_DIR)/registers.txt --cones $@
+	    read_verilog $(ROUND_DIR)/1_synth.v; write_json $(ROUND_DIR)/1_synth.json" && \
+	  printf 'set_driving_cell BUFx2_ASAP7_75t_L\nset_load 3.898\n' > $(ROUND_DIR)/abc.constr && \
+	  ROUND_CONE_LIBS="$$libs" ROUND_CONE_DONT_USE='$(FLOW_DONT_USE)' ROUND_CONE_RTL=$(ROUND_SRC)/rtl/pnm_mag.sv \
+	  ROUND_CONE_CONSTR=$(ROUND_DIR)/abc.constr ROUND_CONE_DELAY=$(ROUND_CONE_DELAY) \
+	  ROUND_CONE_JSON=$(ROUND_DIR)/pnm_mag.json FLOW_HOME=$(FLOW_HOME) \
+	  yosys -q -l $(ROUND_DIR)/pnm_mag.log -c eco/round_cone_synth.tcl
+	$(PYTHON) eco/round_cones.py $(ROUND_DIR)/1_synth.json --registers $(ROUND_DIR)/registers.txt --cones $@ \
+	  --unit $(ROUND_DIR)/pnm_mag.json --unit-path u_mag.
 
 # Route sessions of an ECO round until one writes 7_eco.odb
 # $(1): the round's folder, $(2): the ORFS command

@@ -102,10 +102,17 @@ def main():
     parser.add_argument("--registers", required=True, help="register list of eco/round_registers.py")
     parser.add_argument("--cones", required=True, help="output: the cones (JSON)")
     parser.add_argument("--prefix", default="eco_round_", help="name prefix of the new gates and nets")
+    parser.add_argument("--unit", help="Yosys JSON of the changed unit mapped alone; its cones replace the netlist's")
+    parser.add_argument("--unit-path", default="", help="hierarchical name of that unit in the design, with its dot")
     arguments = parser.parse_args()
 
     print(f"reading {arguments.netlist}")
     netlist = Netlist(load(arguments.netlist))
+    design = netlist
+    if arguments.unit:
+        print(f"reading {arguments.unit}, the unit at {arguments.unit_path}")
+        netlist = Netlist(load(arguments.unit))
+    unit_path = arguments.unit_path if arguments.unit else ""
 
     # Find the flops of the changed and added registers
     # A changed bit is listed under each of its names; exactly one of them
@@ -123,56 +130,84 @@ def main():
             added.append(words[1])
         elif words[0] == "removed":
             sys.exit(f"the patch removes register {words[1]}, which the ECO does not handle")
+    def local(name):
+        if unit_path and not name.startswith(unit_path):
+            return None
+        return name[len(unit_path):]
+
     changed = []
     for bit, names in sorted(changed_bits.items()):
         for name in names:
-            changed.extend(register_cells(netlist, name, bit))
+            if local(name) is not None:
+                changed.extend(register_cells(netlist, local(name), bit))
     changed = sorted(set(changed))
-    if len(changed) != len(changed_bits) and len(changed) < len(changed_bits):
+    if len(changed) < len(changed_bits):
         sys.exit(f"{len(changed_bits)} changed register bits, {len(changed)} flops found")
-    added_flops = sorted({cell for name in added for cell in register_cells(netlist, name)})
-    if added and not added_flops:
-        sys.exit(f"no flops found for the added registers {added}")
+    added_flops = sorted({cell for name in added if local(name) is not None
+                          for cell in register_cells(netlist, local(name))})
+    if len(added_flops) < len(added):
+        sys.exit(f"no flops found for some of the added registers {added}")
+
+    # The flops must carry the design's names and kinds
+    for name in changed + added_flops:
+        if unit_path + name not in design.cells or design.cells[unit_path + name]["type"] != netlist.cells[name]["type"]:
+            sys.exit(f"{unit_path + name} is not a {netlist.cells[name]['type']} of the design's synthesis")
     print(f"{len(changed)} changed flops, {len(added_flops)} added flops")
 
     # Collect the cones of their data inputs
-    roots = [(name, "D") for name in changed + added_flops]
-    root_bits = [netlist.cells[name]["connections"][pin][0] for name, pin in roots]
-    gates = sorted(netlist.cone(root_bits))
-    print(f"cone: {len(gates)} gates")
-
-    # Name the new gates and nets
-    gate_names = {name: f"{arguments.prefix}{number}" for number, name in enumerate(gates)}
+    # With a unit netlist, the changed registers' cones come from it and the
+    # added registers' from the design's synthesis, since those read the
+    # unit's ports.
+    groups = [(netlist, unit_path, [(name, "D") for name in changed])]
+    if added_flops:
+        groups.append((design if unit_path else netlist, "", [(unit_path + name if unit_path else name, "D")
+                                                              for name in added_flops]))
+    gate_names = {}
     net_names = {}
 
-    def reference(bit):
-        leaf = netlist.leaf(bit)
+    def reference(source, path, bit):
+        leaf = source.leaf(bit)
         if leaf is None:
-            if bit not in net_names:
-                net_names[bit] = f"{arguments.prefix}n{len(net_names)}"
-            return {"net": net_names[bit]}
+            key = (id(source), bit)
+            if key not in net_names:
+                net_names[key] = f"{arguments.prefix}n{len(net_names)}"
+            return {"net": net_names[key]}
         if leaf[0] == "const":
             return {"const": leaf[1]}
         if leaf[0] == "cell":
             if ANONYMOUS.match(leaf[1]):
                 sys.exit(f"the cone reads {leaf[1]}, a register without a name, which the start database may call otherwise")
-            return {"inst": leaf[1], "pin": leaf[2]}
-        width = len(netlist.ports[leaf[1]]["bits"])
+            if path + leaf[1] not in design.cells:
+                sys.exit(f"the cone reads {path + leaf[1]}, which the design's synthesis lacks")
+            return {"inst": path + leaf[1], "pin": leaf[2]}
+        if path:
+            sys.exit(f"the unit's cone reads its port {leaf[1]}, which the ECO cannot join")
+        width = len(source.ports[leaf[1]]["bits"])
         return {"port": leaf[1] if width == 1 else f"{leaf[1]}[{leaf[2]}]"}
 
     cells = []
-    for name in gates:
-        cell = netlist.cells[name]
-        pins = {}
-        for pin, bits in cell["connections"].items():
-            if len(bits) != 1:
-                sys.exit(f"gate {name} has a bus pin {pin}")
-            pins[pin] = reference(bits[0])
-        cells.append({"name": gate_names[name], "synthesized": name, "master": cell["type"], "pins": pins})
-    sinks = [{"inst": name, "pin": pin, "driver": reference(bit)} for (name, pin), bit in zip(roots, root_bits)]
-    registers = [{"name": name, "master": netlist.cells[name]["type"]} for name in added_flops]
+    sinks = []
+    for source, path, roots in groups:
+        root_bits = [source.cells[name]["connections"][pin][0] for name, pin in roots]
+        gates = sorted(source.cone(root_bits))
+        for name in gates:
+            gate_names[(id(source), name)] = f"{arguments.prefix}{len(gate_names)}"
+        for name in gates:
+            cell = source.cells[name]
+            pins = {}
+            for pin, bits in cell["connections"].items():
+                if len(bits) != 1:
+                    sys.exit(f"gate {name} has a bus pin {pin}")
+                pins[pin] = reference(source, path, bits[0])
+            cells.append({"name": gate_names[(id(source), name)], "synthesized": name, "master": cell["type"],
+                          "pins": pins})
+        sinks += [{"inst": path + name, "pin": pin, "driver": reference(source, path, bit)}
+                  for (name, pin), bit in zip(roots, root_bits)]
+    print(f"cone: {len(cells)} gates")
+    registers = [{"name": unit_path + name, "master": netlist.cells[name]["type"]} for name in added_flops]
     with open(arguments.cones, "w") as handle:
-        json.dump({"changed": changed, "registers": registers, "cells": cells, "sinks": sinks}, handle, indent=1)
+        json.dump({"changed": [unit_path + name for name in changed], "registers": registers, "cells": cells,
+                   "sinks": sinks}, handle, indent=1)
     print(f"wrote {arguments.cones}")
 
 
