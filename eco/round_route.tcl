@@ -6,13 +6,57 @@
 # only if the box of its pins meets the area of the ECO's cells, widened by
 # ROUND_REWIRE_MARGIN um, since the router repairs a marker only in the
 # region around it. The accepted nets are listed in 7_eco_rewired.txt and
-# count as changed nets. Any other re-wired net still stops the stage.
+# count as changed nets. Any other re-wired net still stops the stage. A
+# router marker against a supply net, which also stops the flow's step, is
+# handled below as the flow's step handles one between two signal nets.
 
 set stopped [catch { source $::env(FLOW_SCRIPTS_DIR)/eco.tcl } message]
-if { $stopped && ![regexp {The ECO route changed the wires of (\d+) nets that the ECO did not change} $message -> count] } {
+set supply_marker [expr { $stopped && [regexp {A router marker names (\S+), which has no wire} $message -> supply] }]
+if { $supply_marker && [[ord::get_db_block] findNet $supply] ne "NULL" && [[[ord::get_db_block] findNet $supply] isSpecial] } {
+  # Route the signal nets of the markers again
+  # A marker between a changed wire and a supply net's shape names the
+  # supply net too, which has no routed wire to remove. The flow's step
+  # stops there; here every signal net that a marker names loses its wire
+  # and gets its guides back, as the flow's step does for two signal nets,
+  # and the next session routes them.
+  set block [ord::get_db_block]
+  set report [open $::env(REPORTS_DIR)/7_eco_drc.rpt]
+  set markers [read $report]
+  close $report
+  set named [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} $markers] { set name }]]
+  set changed_file [open $::env(FLOW_BUILD_DIR)/7_eco_changed.txt]
+  set changed_nets [split [string trim [read $changed_file]] \n]
+  close $changed_file
+  set changed_file [open $::env(FLOW_BUILD_DIR)/7_eco_changed.txt a]
+  foreach name $named {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      error "A router marker names $name, which is not in the design"
+    }
+    if { [$net isSpecial] } {
+      continue
+    }
+    if { [$net getWire] eq "NULL" } {
+      error "A router marker names $name, which has no wire"
+    }
+    odb::dbWire_destroy [$net getWire]
+    if { [llength [$net getGuides]] == 0 } {
+      if { [dict exists $::routed_guides $name] } {
+        create_guides $net [dict get $::routed_guides $name]
+      } else {
+        create_guides $net [pin_area_guides $net M4]
+      }
+    }
+    if { $name ni $changed_nets } {
+      puts $changed_file $name
+    }
+    puts "A router marker names $name: it is routed again"
+  }
+  close $changed_file
+  save_stage 7_eco_partial.odb
+} elseif { $stopped && ![regexp {The ECO route changed the wires of (\d+) nets that the ECO did not change} $message -> count] } {
   error $message
-}
-if { $stopped } {
+} elseif { $stopped } {
   puts "The route re-wired $count nets that the ECO did not change; checking that they lie in the ECO's area"
 
   # The area of the cells that the start lacks
