@@ -232,3 +232,38 @@ CI with the rounded revisions' steps (``.ci/run`` on a clean clone of commit
 9a500ab, beside a route session of ``pnm_round``): 13 steps passed in
 1,615 s, among them the copy's lock, design and bench under ``signoff``
 and ``signoff run --early`` of all four revisions on the base's placement.
+
+Cone mapped for its path
+------------------------
+
+The whole synthesis maps every path against the 941 ps period, with no wire
+and no clock offset, so the rounding path looked short to it and it traded
+depth for area. ``eco/round_cone_synth.tcl`` maps the patched magnitude unit
+alone with the base's synthesis steps and a delay target of 300 ps, and its
+cones of the 24 ``mag_power`` flops replace those of the whole synthesis
+(354 gates with the four flops' inverters, against 349). ``equiv`` proves the
+result against the whole patched synthesis, as for any other cone.
+
+The third ECO on the base's database made the same edits with these cones:
+354 gates and 4 flops added, 223 gates removed, 400 nets changed. Its repair
+found no setup violation with the estimated wire loads. The first route
+session (25 minutes) left seven markers, one of them between
+``scan_en_tree_net_0_594`` and a VSS rail, and the flow's step stopped on
+the supply net, which has no routed wire (``A router marker names VSS, which
+has no wire``). ``eco/round_route.tcl`` now routes a marker's signal nets
+again in the next session and skips the supply net. For this run the
+saved database of that session was given the same treatment by a scratch
+script, with pin-area guides for the five nets, instead of routing the
+first session again; a clean run takes the new step in its first session.
+The second session (25 minutes) routed the five nets with no violation. The
+router re-wired 67 nets that the ECO did not change, all within the ECO's
+area, and setup was met::
+
+   After the ECO
+   Functional mode
+   Worst setup slack slow: 2.9 ps, 0 failing endpoints
+   Worst hold slack slow: 17.9 ps, 0 failing endpoints
+   Worst setup slack fast: 273.1 ps, 0 failing endpoints
+   Worst hold slack fast: 5.2 ps, 0 failing endpoints
+
+The worst setup path is the base's own (+2.9 ps at SS in release 1.0.1).
