@@ -232,3 +232,14 @@ clocks unless the stage says otherwise.
      - 0 router violations; 125 untouched nets re-wired inside the ECO's area
      -
      - ``round.rst``
+   * - pnm_round 3
+     - the same with the changed registers' cones from the unit mapped alone
+       (300 ps target); two route sessions, timing round with nothing to
+       repair, fill, GDS, views, sign-off
+     - +2.9 ps, extracted
+     - 0
+     - +17.9 ps at SS, +5.2 ps at FF, extracted
+     - 0
+     - 0 router violations; 67 untouched nets re-wired inside the ECO's area
+     - 87,640 cells (581 changed against the start)
+     - ``round.rst``

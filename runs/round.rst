@@ -267,3 +267,48 @@ area, and setup was met::
    Worst hold slack fast: 5.2 ps, 0 failing endpoints
 
 The worst setup path is the base's own (+2.9 ps at SS in release 1.0.1).
+
+Sign-off of pnm_round
+---------------------
+
+The timing round found nothing to repair (0 cells, 0 nets) and routed
+nothing. ``make pnm_round`` then filled, streamed and wrote the views, and
+``signoff run signoff/pnm_round.toml --record`` judged the revision (its
+stages up to the first route were run by hand with the same commands, and
+the stamps renewed, as the record above says; a whole run from an empty
+``build/`` is still to come)::
+
+   PASS  frozen       6 of 6 items passed        (358 added, 223 removed, 0 resized, 0 moved; 679 nets rerouted)
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  slack        36 of 36 items passed      (setup +2.9 ps SS, +195.6 ps TT; hold +18.3 ps SS, +11.5 ps TT, +5.2 ps FF)
+   PASS  ir           2 of 2 items passed        (1.65% VDD, 1.55% VSS)
+   PASS  drc          3 of 3 items passed        (72,656 markers in stock classes only)
+   PASS  goals        4 of 4 items passed        (round_changed_cells 581, at most 1,500)
+   SIGNOFF PASS pnm_round: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``--record`` wrote the revision's 15 figures to ``runs/signoff.csv``. The
+project's checks (``checks/final_checks.sh round``) all passed: the
+four-state reset check and 48 random-start runs on the patched copy, flop
+and macro places against the start, the exception list equal to the ECO's,
+581 changed cells (358 added, 223 removed) by ``checks/change_count.tcl``,
+SLVT 9.10% of 87,640 cells, scan shift through all 8 chains of the final
+netlist, and the clock-tree check at SS, TT and FF in both modes.
+
+The paths of DR-17 on the final layout, with its slow view's parasitics
+(``make round-shift-paths``, report ``build/round/shift_paths/pnm_round.rpt``)::
+
+   u_mag.shift_core[2]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1292.2  875.0  417.2 (MET)    from cfg_mag_shift
+   u_mag.mag_power[21]$_SDFFCE_PP1P_/D (SDFHx1_ASAP7_75t_L) 1303.6 1156.5  147.0 (MET)    into mag_power
+
+``pnm_eco_round`` was not built past its first ECO's repair with the earlier
+cones, since its routes could not run beside this sign-off in 47 GB; it is
+left for the next run.
+
+.. image:: pnm_round_final.png
+   :width: 640
+   :alt: Floorplan of pnm_round with the ECO's cells in orange beside the first accumulator bank
+
+The floorplan of ``pnm_round`` from its final database, drawn by the steps
+of ``make round-pictures``: the 358 cells that its start lacks are orange,
+west of the first accumulator bank, where the magnitude unit's flops stand.

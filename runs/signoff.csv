@@ -28,3 +28,18 @@ pnm_eco,setup_slack_ns,0.002873
 pnm_eco,synth_cells,79057
 pnm_eco,timed_endpoints,55108
 pnm_eco,wire_length_um,483318
+pnm_round,bench_rxmer_cycles,2
+pnm_round,bench_spectrum_cycles,4096
+pnm_round,cell_area_um2,12502.3
+pnm_round,core_area_um2,48810.6
+pnm_round,die_area_um2,53196.3
+pnm_round,excepted_endpoints,0
+pnm_round,exceptions,4
+pnm_round,hold_slack_ns,0.005206
+pnm_round,period_ns,0.941
+pnm_round,power_mw,120.656
+pnm_round,round_changed_cells,581
+pnm_round,setup_slack_ns,0.002873
+pnm_round,synth_cells,79167
+pnm_round,timed_endpoints,55124
+pnm_round,wire_length_um,439642
