@@ -61,8 +61,5 @@ export PLACE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 export PLACE_DENSITY = 0.60
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
-# Hold waits for the clock tree, whose repair at both corners keeps this
-# margin for the difference between placement and sign-off parasitics.
-export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
