@@ -476,9 +476,8 @@ Liberty files differ by corner. ``make timing-reports`` and
 hold summaries (worst slack, total negative slack, failing endpoints), the
 20 worst endpoints and the worst path of each check into
 ``build/views/timing`` and ``build/eco/views/timing``, one session a corner.
-In shift mode they free ``scan_mode``, since held at 1 it stops every clock
-edge at the clock gates in OpenSTA; the sign-off's own shift timing holds it
-as the mode does. Excerpts are in ``runs/timing.rst``.
+They hold ``scan_en`` and ``scan_mode`` by each mode's case analysis, as the
+SDC files and the sign-off do. Excerpts are in ``runs/timing.rst``.
 
 Differences between the revisions
 ---------------------------------
@@ -506,8 +505,8 @@ other edges stay where they are.
      - 52%
    * - Cells changed against the base
      -
-     - 524 repeaters added, 135 cells resized (5 of them moved), 2 buffers
-       removed; at most 1,500 by the specification
+     - 524 added, 135 resized, 75 moved and 2 removed, 734 counted against
+       the 1,500 that the specification allows
    * - Sign-off configuration
      - ``signoff/pnm.toml``
      - ``signoff/pnm_eco.toml``

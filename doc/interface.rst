@@ -426,9 +426,10 @@ AVERAGE and SCALE
        round half up (see below). Reset 7.
 
 A SCALE write takes effect at once. Frames in the FFT at that moment may use
-either setting, so write SCALE only while no capture runs if you check values
-exactly. In the rounded revisions MAG_SHIFT reaches the magnitude unit one
-core cycle later, which this rule already covers.
+the old setting for part of their operations and the new one for the rest, so
+write SCALE only while no capture runs if you check values exactly. In the
+rounded revisions MAG_SHIFT reaches the magnitude unit one core cycle later,
+which this rule already covers.
 
 With p the squared magnitude of an FFT output and s = MAG_SHIFT, a bin value
 is ``min(p >> s, 2**24 - 1)`` in ``pnm`` and ``pnm_eco``, and
@@ -462,7 +463,8 @@ STATUS can be read at any time and always ends with OKAY.
    * - [2]
      - HIST_BUSY
      - A histogram clear runs. It reads 1 from the write response of a
-       HIST_CLEAR that is not ignored until the clear ends.
+       HIST_CLEAR that is not ignored until the clear ends. It also reads 1
+       for 15 AXI cycles after a write that clears HIST_EN.
    * - [3]
      - CORE_RESET
      - The core is in reset as the control unit sees it. The other bits read 0
@@ -520,11 +522,12 @@ The number of cycles with a clamp depends on how the clamps of one frame
 line up in the pipeline. You can therefore check OVERFLOW_COUNT only as zero
 where the model has no clamp, and as nonzero and no larger than the model's
 number of clamps otherwise. The clamp of the magnitude to 24 bits is not
-counted.
+counted. Only samples taken in a spectrum capture enter the FFT, so
+OVERFLOW_COUNT does not change while no spectrum capture runs or stops.
 
-While the control unit sees the core in reset, a read of a counter ends with
-SLVERR and returns 0. A read of a counter that changes at the same time
-returns the value before or after the change.
+While the control unit sees the core in reset, every access to a counter ends
+with SLVERR, and a read returns 0. A read of a counter that changes at the
+same time returns the value before or after the change.
 
 RAM windows
 -----------
@@ -544,8 +547,10 @@ core in reset every window access ends with SLVERR.
      - Against the engine
    * - HIST[k], k = 0 to 255
      - [31:0] count k
-     - HIST_EN is 0 and HIST_BUSY is 0
-     - SLVERR otherwise, counts undisturbed
+     - HIST_EN is 0 and no clear runs
+     - SLVERR while HIST_EN is 1 or a clear runs, counts undisturbed. An
+       access in the 15 AXI cycles after a write that clears HIST_EN waits
+       for them to end.
    * - TWIDDLE[r], r = 0 to 511
      - [15:0] cos, [31:16] sin, both signed
      - RUN is 0 and BUSY is 0
@@ -561,8 +566,8 @@ s = round(32768 sin(2 pi r/4096)) for the FFT to compute the transform that
 the specification defines. The window table is loaded in the same way with
 the coefficients that you choose. A write to WINDOW[k] changes only
 coefficient k. A sample that is windowed while its coefficient is written
-uses the old or the new value, and every sample that enters after the write
-response uses the new one.
+uses the old or the new value, and every sample taken at the pins after the
+write response has been transferred uses the new one.
 
 A histogram access that is accepted after the write response that clears
 HIST_EN is performed once the histogram has stopped counting. The count it
@@ -621,7 +626,8 @@ Beats of one average leave in increasing k. Only the fused drain of spectrum
 mode can leave beats out, and then DROP_COUNT counts every missing beat. For
 every average the DMA receives exactly one beat with ``result_last``, and the
 number of beats it receives plus the increase of DROP_COUNT is 1,024 for each
-average, counting a marker beat as received in place of beat 1,023.
+average, counting a marker beat as received in place of beat 1,023, and 1,025
+for an average whose last beat was dropped and sent as a marker beat.
 
 Spectrum capture
 ----------------
@@ -753,7 +759,9 @@ While HIST_EN is 0 you can read and write the counts through the HIST window.
 A HIST_CLEAR that is not ignored zeroes all counts in about 128 core cycles, with
 HIST_BUSY set. Setting HIST_EN during a clear starts counting after the clear
 ends. A core reset clears HIST_EN and keeps the counts, and an AXI reset
-clears HIST_EN as well.
+clears HIST_EN as well. A core reset ends a clear that runs, so some counts
+may not be cleared. Write HIST_CLEAR again after it. An AXI reset lets the
+clear finish.
 
 Resets during operation
 -----------------------
@@ -811,8 +819,11 @@ Concurrent requests
        free.
    * - AXI access to TWIDDLE while a capture runs or stops
      - SLVERR, the table is not touched
-   * - AXI access to HIST while HIST_EN or HIST_BUSY is 1
+   * - AXI access to HIST while HIST_EN is 1 or a clear runs
      - SLVERR, the counts are not disturbed and counting goes on
+   * - AXI access to HIST in the 15 AXI cycles after a write that clears
+       HIST_EN
+     - The access waits for them to end
    * - Two samples on one histogram bin within the update window
      - Both are counted
    * - Two RxMER updates of one row in flight
@@ -842,13 +853,17 @@ Concurrent requests
    * - Write of AVERAGE while running
      - Takes effect at the next start
    * - Write of SCALE while running
-     - Takes effect at once, frames in flight may use either value
+     - Takes effect at once, frames in flight may use the old value for part
+       of their operations and the new one for the rest
    * - HIST_CLEAR and HIST_EN = 1 in the same write
      - HIST_CLEAR is ignored
    * - Read and write waiting together
      - The write is performed first, so the read returns what was written
    * - Read and write arriving in different cycles while the block is idle
      - The first to arrive complete is performed first
+   * - A read that waits for room in its response slice, and a write that
+       arrives meanwhile
+     - The write is performed first
    * - Clearing write of IRQ_STATUS and a new event in the same cycle
      - The bit stays set
    * - Read of a counter while it changes

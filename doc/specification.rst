@@ -566,11 +566,14 @@ revisions. Those revisions capture it in four ``clk_core`` flops beside the
 unit (``u_mag.shift_core``), which take one more core cycle, as the
 interface allows after a SCALE write.
 
-The core returns the last toggle value that it acted on. HIST_BUSY reads 1
-while the two differ or the clear runs, which covers the cycles before the
-core has seen the request. In a core reset the core side loads its copy of
-the toggle from ``cfg_hist_clear`` instead of clearing it, so a core reset
-never starts a clear.
+The control unit does not read the core's copy of the toggle. A write that
+asks for a clear or clears HIST_EN instead starts a count of 15 AXI cycles,
+which covers the 16 core cycles that the histogram may take to start the
+clear or finish counting. HIST_BUSY reads 1 during the count and then shows
+the histogram's busy level (``hist_busy``), and a HIST access waits for the
+count to end. In a core reset the core side loads its copy of the toggle
+from ``cfg_hist_clear`` instead of clearing it, so a core reset never starts
+a clear.
 
 Each clock has its own tree, and the two insertion delays are matched within
 half a buffer at SS by delay buffers at the root of the ``clk_axi`` tree.
