@@ -45,3 +45,12 @@ eco-picture-wiring: $(ECO_DIR)/8_final.gds
 .PHONY: timing-summary
 timing-summary:
 	python3 $(FLOW_SCRIPTS)/timing_summary.py $(CURDIR)/build
+
+# Clock offset window of each revision from its functional-mode timing
+# reports, for the integration notes
+# Fails if a report or a crossing figure is missing.
+CLOCK_WINDOW_LEVELS ?= pnm=$(VIEWS_DIR)/timing pnm_eco=$(ECO_VIEWS_DIR)/timing \
+  $(foreach level,$(ROUND_LEVELS),$(level)=$(ROUND_DIR)/$(level)/views/timing)
+.PHONY: clock-window
+clock-window:
+	python3 $(FLOW_SCRIPTS)/clock_window.py $(CLOCK_WINDOW_LEVELS)

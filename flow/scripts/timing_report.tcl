@@ -80,5 +80,26 @@ puts "Hold: the 20 worst endpoints"
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end -digits 1
 puts "Hold: the worst path"
 report_checks -path_delay min -fields {slew cap input_pins} -digits 1
+
+# Clock crossings, worst slack in each direction
+# An offset between the clock pins shifts these slacks, so they give the
+# window that the integration notes state.
+puts ""
+puts "Clock crossings (ps)"
+foreach {launch capture} {clk_core clk_axi clk_axi clk_core} {
+  foreach {kind delay} {setup max hold min} {
+    set paths [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
+      -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+    if { [llength $paths] != 1 } {
+      error "no $kind path from $launch to $capture"
+    }
+    set slack [sta::time_sta_ui [[lindex $paths 0] slack]]
+    puts [format "crossing %s to %s %s %.1f" $launch $capture $kind $slack]
+  }
+}
+foreach {launch capture} {clk_core clk_axi clk_axi clk_core} {
+  puts "Hold: the worst path from $launch to $capture"
+  report_checks -from [get_clocks $launch] -to [get_clocks $capture] -path_delay min -digits 1
+}
 sta::redirect_file_end
 puts "Wrote $report"
