@@ -53,7 +53,10 @@ module pnm_acc (
   logic          rxmer_capture;
   logic          rxmer_hold;
   logic          rxmer_resume;
+  logic          rxmer_refuse;
   logic          rxmer_average_end;
+  logic          rxmer_skid_end;
+  logic          rxmer_empty;
   logic          rxmer_idle;
   logic          sweep_start;
   logic          sweep_emit;
@@ -156,7 +159,10 @@ module pnm_acc (
     .rxmer_capture     (rxmer_capture),
     .rxmer_hold        (rxmer_hold),
     .rxmer_resume      (rxmer_resume),
+    .rxmer_refuse      (rxmer_refuse),
     .rxmer_average_end (rxmer_average_end),
+    .rxmer_skid_end    (rxmer_skid_end),
+    .rxmer_empty       (rxmer_empty),
     .rxmer_idle        (rxmer_idle),
     .sweep_start       (sweep_start),
     .sweep_emit        (sweep_emit),
@@ -209,9 +215,12 @@ module pnm_acc (
     .capture         (rxmer_capture),
     .hold            (rxmer_hold),
     .resume          (rxmer_resume),
+    .refuse          (rxmer_refuse),
     .pass            (active_pass),
     .average_last    (active_average),
     .average_end     (rxmer_average_end),
+    .skid_end        (rxmer_skid_end),
+    .empty           (rxmer_empty),
     .idle            (rxmer_idle),
     .read_request    (rxmer_read),
     .read_bank       (rxmer_read_bank),

@@ -27,7 +27,10 @@ module pnm_acc_control (
   output logic        rxmer_capture,
   output logic        rxmer_hold,
   output logic        rxmer_resume,
+  output logic        rxmer_refuse,
   input  logic        rxmer_average_end,
+  input  logic        rxmer_skid_end,
+  input  logic        rxmer_empty,
   input  logic        rxmer_idle,
 
   // sweep
@@ -58,13 +61,13 @@ module pnm_acc_control (
   state_t      state_next;
   logic [3:0]  wait_count;
   logic        return_rxmer;
-  logic        stop_emit;
+  logic        hold_rxmer;
   logic        stop_request;
 
   logic        sweep_start_next;
   logic        sweep_emit_next;
   logic        return_rxmer_next;
-  logic        stop_emit_next;
+  logic        hold_rxmer_next;
   logic [3:0]  wait_count_next;
   logic        capture_begin;
 
@@ -76,7 +79,7 @@ module pnm_acc_control (
     sweep_start_next = 1'b0;
     sweep_emit_next = sweep_emit;
     return_rxmer_next = return_rxmer;
-    stop_emit_next = stop_emit;
+    hold_rxmer_next = hold_rxmer;
     wait_count_next = wait_count == 4'd0 ? 4'd0 : wait_count - 4'd1;
     capture_begin = 1'b0;
     case (state)
@@ -113,33 +116,43 @@ module pnm_acc_control (
           sweep_start_next = 1'b1;
           sweep_emit_next = unsent;
           return_rxmer_next = 1'b0;
+          hold_rxmer_next = 1'b0;
         end
       end
       RXMER_RUN: begin
         if (stop_request) begin
           state_next = RXMER_STOP;
-          stop_emit_next = rxmer_average_end;
         end else if (rxmer_average_end && rxmer_idle) begin
           state_next = SWEEP;
           sweep_start_next = 1'b1;
           sweep_emit_next = 1'b1;
           return_rxmer_next = 1'b1;
+          hold_rxmer_next = 1'b1;
         end
       end
+      // Take what the skid buffer holds with ready low, up to the end of an average
       RXMER_STOP: begin
-        if (rxmer_idle) begin
+        if (rxmer_idle && (rxmer_average_end || rxmer_empty)) begin
           state_next = SWEEP;
           sweep_start_next = 1'b1;
-          sweep_emit_next = stop_emit;
+          sweep_emit_next = rxmer_average_end;
           return_rxmer_next = 1'b0;
+          hold_rxmer_next = rxmer_average_end;
         end
       end
+      // After a stop, go back for an average that the held skid buffer completes
       SWEEP: begin
         if (stop_request) begin
           return_rxmer_next = 1'b0;
         end
         if (sweep_done) begin
-          state_next = state_t'(return_rxmer_next ? RXMER_RUN : IDLE);
+          if (return_rxmer_next) begin
+            state_next = RXMER_RUN;
+          end else if (hold_rxmer && rxmer_skid_end) begin
+            state_next = RXMER_STOP;
+          end else begin
+            state_next = IDLE;
+          end
           wait_count_next = 4'd3;
         end
       end
@@ -156,14 +169,14 @@ module pnm_acc_control (
       sweep_start <= 1'b1;
       sweep_emit <= 1'b0;
       return_rxmer <= 1'b0;
-      stop_emit <= 1'b0;
+      hold_rxmer <= 1'b0;
       wait_count <= '0;
     end else begin
       state <= state_next;
       sweep_start <= sweep_start_next;
       sweep_emit <= sweep_emit_next;
       return_rxmer <= return_rxmer_next;
-      stop_emit <= stop_emit_next;
+      hold_rxmer <= hold_rxmer_next;
       wait_count <= wait_count_next;
     end
   end
@@ -200,9 +213,10 @@ module pnm_acc_control (
   assign spectrum_capture = state == SPECTRUM_RUN || state == SPECTRUM_SETTLE || state == SPECTRUM_FLUSH || state == SPECTRUM_FINISH;
   assign unsent_clear = sweep_done;
 
-  assign rxmer_capture = state == RXMER_RUN || (state == SWEEP && return_rxmer);
-  assign rxmer_hold = state == SWEEP && return_rxmer;
-  assign rxmer_resume = state == SWEEP && sweep_done && return_rxmer;
+  assign rxmer_capture = state == RXMER_RUN || state == RXMER_STOP || (state == SWEEP && hold_rxmer);
+  assign rxmer_hold = state == SWEEP && hold_rxmer;
+  assign rxmer_resume = state == SWEEP && sweep_done && hold_rxmer;
+  assign rxmer_refuse = state == RXMER_STOP;
 
   // Report status, keeping BUSY low for at least four cycles between captures
   always_ff @(posedge clk) begin

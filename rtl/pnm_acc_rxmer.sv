@@ -15,9 +15,12 @@ module pnm_acc_rxmer (
   input  logic         capture,
   input  logic         hold,
   input  logic         resume,
+  input  logic         refuse,
   input  logic         pass,
   input  logic [7:0]   average_last,
   output logic         average_end,
+  output logic         skid_end,
+  output logic         empty,
   output logic         idle,
 
   // bank accesses
@@ -134,7 +137,7 @@ module pnm_acc_rxmer (
     if (!rst_n) begin
       rxmer_ready <= 1'b0;
     end else begin
-      rxmer_ready <= !pop_hold && !rxmer_ready && skid_count_next <= 2'd1;
+      rxmer_ready <= !pop_hold && !refuse && !rxmer_ready && skid_count_next <= 2'd1;
     end
   end
 
@@ -201,6 +204,21 @@ module pnm_acc_rxmer (
 
   assign idle = update_age >= 3'd5;
 
+  // Flag a skid buffer whose subcarriers complete the average
+  // Control reads the flag only at the end of a sweep, after the buffer has
+  // been held for some 2,000 cycles, so its cycle of delay does no harm.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_end <= 1'b0;
+    end else begin
+      skid_end <= synced && ((skid_count != 2'd0 && skid_last[0] && symbol_count == average_last)
+                   || (skid_count == 2'd2 && skid_last[1] && !skid_last[0] && symbol_count == average_last)
+                   || (skid_count == 2'd2 && skid_last[1] && skid_last[0] && symbol_count + 8'd1 == average_last));
+    end
+  end
+
+  assign empty = skid_count == 2'd0 && !push && !rxmer_ready;
+
   // Read at the pop, fill the lanes two edges later, add and write on the third
   assign read_request = update;
   assign read_bank = head_bank;
@@ -237,7 +255,11 @@ module pnm_acc_rxmer (
   end
 
   assign lane_value = stage2_power;
-  assign lane_clear = stage2_valid;
+
+  // Clear the lanes again once the sum has taken them
+  // The spectrum engine reads a lane that has not arrived as zero, so no
+  // RxMER power may stay behind in a lane register.
+  assign lane_clear = stage2_valid || stage3_valid;
 
   assign sum_load = stage3_valid;
 
