@@ -163,6 +163,7 @@ module pnm_ctrl (
     logic [31:0] r_spare_data;
 
     logic [1:0]  state;
+    logic        write_buffered;
     logic        write_go;
     logic        read_go;
     logic        access_write;
@@ -384,8 +385,12 @@ module pnm_ctrl (
 
     // Pick the next access, writes first. An access starts only with room
     // for its response, so that it never waits at the end.
-    assign write_go = (state == STATE_IDLE) & (aw_count != 2'd0) & (w_count != 2'd0) & ~b_spare_valid;
-    assign read_go = (state == STATE_IDLE) & ~write_go & (ar_count != 2'd0) & ~r_spare_valid;
+    assign write_buffered = (aw_count != 2'd0) & (w_count != 2'd0);
+    assign write_go = (state == STATE_IDLE) & write_buffered & ~b_spare_valid;
+
+    // Hold a read behind a complete write that waits for response room.
+    // Otherwise the read would pass the write and return the old value.
+    assign read_go = (state == STATE_IDLE) & ~write_buffered & (ar_count != 2'd0) & ~r_spare_valid;
     assign aw_pop = write_go;
     assign w_pop = write_go;
     assign ar_pop = read_go;

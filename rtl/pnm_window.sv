@@ -44,6 +44,8 @@ module pnm_window (
   logic [7:0]   fetch_row;
   logic         fetch_q;
   logic [127:0] coef_row;
+  logic [7:0]   coef_row_index;
+  logic         coef_row_write;
 
   cfg_state_t   cfg_state;
   logic         cfg_write_q;
@@ -177,8 +179,30 @@ module pnm_window (
     end
   end
 
+  // Track the row that coef_row holds or is about to load
   always_ff @(posedge clk) begin
-    if (fetch_q) begin
+    if (fetch) begin
+      coef_row_index <= fetch_row;
+    end
+  end
+
+  // Patch the fetched row after a write to it
+  // The samples still to come read coef_row, not the RAM, so a write that
+  // hits the fetched row is copied into it one cycle later. This includes a
+  // row that is loaded in the write cycle itself. The merged row is still
+  // held then, and the write response comes later still.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      coef_row_write <= 1'b0;
+    end else begin
+      coef_row_write <= cfg_write_go && (cfg_index[10:3] == coef_row_index);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (coef_row_write) begin
+      coef_row <= cfg_merged;
+    end else if (fetch_q) begin
       coef_row <= ram_rdata;
     end
   end
