@@ -94,7 +94,8 @@
       "+test=resets",
       "+test=random_reset +seed=1",
       "+test=random_reset +seed=2",
-      "+test=overflow"
+      "+test=overflow",
+      "+test=hazards"
     ]
   },
   "spec": "doc/specification.rst",

@@ -219,6 +219,49 @@ module pnm_tb;
     $finish;
   end
 
+  // Edges of the last write response and of the last nonzero sample at the pins
+  realtime response_ns = 0.0;
+  realtime impulse_ns = 0.0;
+
+  always @(posedge clk_axi)
+    if (s_axi_bvalid && s_axi_bready)
+      response_ns = $realtime;
+
+  always @(posedge clk_core)
+    if (sample_valid && (sample_i != 12'h0 || sample_q != 12'h0))
+      impulse_ns = $realtime;
+
+  // Beat recorder beside the scoreboard
+  // It keeps whole averages, so that a test can judge a frame against more
+  // than one allowed result once it knows the timing of its inputs.
+  logic record_beats = 1'b0;
+  logic [31:0] recorded [16][4096];
+  int recorded_averages = 0;
+  int recorded_beat = 0;
+  int recorded_last_errors = 0;
+
+  always @(posedge clk_core)
+    if (record_beats && result_valid && result_ready) begin
+      logic [9:0] row;
+      row = bitrev10(10'(recorded_beat));
+      for (int lane = 0; lane < 4; lane++)
+        recorded[recorded_averages % 16][int'(row) + 1024 * lane] = result_data[32 * lane +: 32];
+      if (result_last != (recorded_beat == 1023))
+        recorded_last_errors++;
+      if (result_last || recorded_beat == 1023) begin
+        recorded_averages++;
+        recorded_beat = 0;
+      end else
+        recorded_beat++;
+    end
+
+  // Results of the hazard tests
+  int read_order_wrong = 0;
+  int window_impulse [8];
+  int window_trials = 0;
+  int window_wrong = 0;
+  string window_covered = "";
+
   // Test procedures
   class bench;
 
@@ -1747,6 +1790,498 @@ module pnm_tb;
       stale_clamp(2, "stale data, random gaps");
     endtask
 
+    // RxMER average of one subcarrier, then a spectrum capture with gaps
+    // The last RxMER update of the pass goes to the lane of index, and the
+    // first spectrum average must not carry its power.
+    static task rxmer_then_spectrum(input int index, input int gaps, input logic change, input string what);
+      int slot;
+      int averages;
+      int start_errors;
+
+      // Resync, one subcarrier in pass 0, then one outside the pass that ends the symbol
+      load_case("tones");
+      write_ok(REG_AVERAGE, 32'd0);
+      write_ok(REG_IRQ_STATUS, 32'hF);
+      start_capture(CTRL_RUN | CTRL_MODE, 1'b0, {what, ": RxMER"});
+      u_demod.stream[0] = {1'b1, 13'd5, 24'h00_0000};
+      u_demod.stream[1] = {1'b0, 13'(index), 24'h70_0000};
+      u_demod.stream[2] = {1'b1, 13'd5000, 24'h00_0003};
+      slot = u_dma.new_average();
+      u_dma.add_bin(slot, index, 32'h0070_0000);
+      u_dma.push_average();
+      u_demod.play_stream(3);
+      u_demod.wait_idle(4000, {what, ": RxMER"});
+      u_dma.wait_done(12000, {what, ": RxMER"});
+
+      // Stop and start, or change the mode while running
+      if (change) begin
+        average_count_expected = average_count_expected + 1;
+        start_capture(CTRL_RUN, 1'b1, {what, ": mode change"});
+      end else begin
+        stop_capture(20000, {what, ": RxMER"});
+        finish_capture(1, 1'b0, {what, ": RxMER"});
+        start_capture(CTRL_RUN, 1'b0, what);
+      end
+
+      // Two frames, one average each
+      start_errors = errors;
+      averages = expect_spectrum(1, 2, 0);
+      u_source.start_frames(0, 2, gaps, 1);
+      u_source.wait_idle(2 * 4096 * 6 + 2000, what);
+      stop_capture(60000, what);
+      u_dma.wait_done(40000, what);
+      if (errors != start_errors)
+        fail($sformatf("%s: spectrum averages after the RxMER capture differ from the model (RxMER power of bin %0d left in lane %0d)",
+                       what, index, index / 1024));
+      finish_capture(averages, frames_overflow(0, 2), what);
+    endtask
+
+    static task first_average_checks();
+      rxmer_then_spectrum(3081, 1, 1'b0, "first average, lane 3, valid every second cycle");
+      rxmer_then_spectrum(1041, 5, 1'b0, "first average, lane 1, valid every third cycle");
+      rxmer_then_spectrum(2065, 6, 1'b0, "first average, lane 2, valid every fifth cycle");
+      rxmer_then_spectrum(3081, 1, 1'b1, "first average after a mode change, lane 3");
+    endtask
+
+    // Stop written while the sweep of average 0 runs, with average 1 already finished
+    // Average 1 is one subcarrier with rxmer_last, taken two cycles after the
+    // end of average 0 and so before rxmer_ready falls for the sweep.
+    static task stop_in_sweep(input int delay, input string what);
+      int id;
+      int base;
+      int lasts;
+      int slot;
+      longint deadline;
+      logic [31:0] value;
+      string problems;
+
+      // Start with the demodulator offering in every cycle
+      u_demod.gap_mode = 0;
+      u_dma.ready_mode = 0;
+      write_ok(REG_AVERAGE, 32'd0);
+      write_ok(REG_IRQ_STATUS, 32'hF);
+      start_capture(CTRL_RUN | CTRL_MODE, 1'b0, what);
+      base = u_dma.expect_done;
+      lasts = u_dma.lasts;
+
+      // Resync, average 0 over subcarriers 100 to 149, average 1 of subcarrier 701
+      id = symbol_serial;
+      symbol_serial = symbol_serial + 3;
+      slot = u_dma.new_average();
+      for (int index = 100; index < 150; index++)
+        u_dma.add_bin(slot, index, {8'h0, subcarrier_power(id + 1, index)});
+      u_dma.push_average();
+      slot = u_dma.new_average();
+      u_dma.add_bin(slot, 701, {8'h0, subcarrier_power(id + 2, 701)});
+      u_dma.push_average();
+      void'(u_demod.post_symbol(5, 6, id));
+      void'(u_demod.post_symbol(100, 150, id + 1));
+      void'(u_demod.post_symbol(701, 702, id + 2));
+      u_demod.wait_idle(4000, what);
+
+      // Stop while the sweep runs
+      cycles(delay);
+      write_ctrl(CTRL_MODE);
+      if (u_dma.expect_done != base)
+        fail($sformatf("%s: average 0 was complete at the DMA before the stop, so the stop missed the sweep", what));
+      wait_status(STATUS_BUSY, 32'h0, 20000, what, value);
+
+      // Both averages count before BUSY falls
+      problems = "";
+      read_ok(REG_AVERAGE_COUNT, value);
+      if (value != 32'(average_count_expected + 2))
+        problems = {problems, $sformatf(", AVERAGE_COUNT %0d after BUSY fell, expected %0d", value, average_count_expected + 2)};
+      average_count_expected = int'(value);
+      read_ok(REG_IRQ_STATUS, value);
+      if (!value[3])
+        problems = {problems, $sformatf(", IRQ_STATUS %h without STOPPED", value)};
+
+      // Both averages reach the DMA
+      deadline = cycle + 6000;
+      while (u_dma.expect_done < u_dma.expect_pushed && cycle < deadline)
+        cycles(1);
+      if (u_dma.expect_done < u_dma.expect_pushed) begin
+        problems = {problems, $sformatf(", %0d of 2 averages sent", u_dma.expect_done - base)};
+        u_dma.keep_averages(u_dma.expect_done);
+      end
+      if (u_dma.lasts - lasts != 2)
+        problems = {problems, $sformatf(", %0d beats with result_last, expected 2", u_dma.lasts - lasts)};
+      if (problems != "")
+        fail($sformatf("%s: average 1, finished before the stop, was not delivered whole%s", what, problems));
+      else
+        note($sformatf("%s: both averages counted before BUSY fell and sent", what));
+      write_ok(REG_IRQ_STATUS, 32'hF);
+    endtask
+
+    static task stop_sweep_checks();
+      stop_in_sweep(0, "stop at the start of an RxMER sweep");
+      stop_in_sweep(700, "stop in the middle of an RxMER sweep");
+      stop_in_sweep(1500, "stop late in an RxMER sweep");
+    endtask
+
+    // Write that waits for room for its response, and a read of the same word behind it
+    // BREADY is held low, so the responses of two earlier writes fill the
+    // slice and the third write is taken but cannot start.
+    static task held_write_read(input int front, input int target, input int delay, output logic wrong);
+      logic [15:0] addr;
+      logic [31:0] old_word;
+      logic [31:0] new_word;
+      logic [31:0] data;
+      logic [2:0] resp;
+      int tickets [3];
+      int tr;
+      longint deadline;
+      string kind;
+      wrong = 1'b0;
+
+      // Word under test and its old value
+      case (target)
+        0: begin
+          addr = WINDOW_BASE + 16'(4 * (600 + delay));
+          kind = "WINDOW";
+        end
+        1: begin
+          addr = HIST_BASE + 16'(4 * (100 + delay));
+          kind = "HIST";
+        end
+        default: begin
+          addr = TWIDDLE_BASE + 16'(4 * (300 + delay));
+          kind = "TWIDDLE";
+        end
+      endcase
+      read_ok(addr, old_word);
+      new_word = old_word ^ 32'h0000_5A5A;
+
+      // Hold BREADY low and fill the response slice
+      u_axi.wait_idle();
+      u_axi.bready_mode = 4;
+      cycles(4);
+      case (front)
+        0: begin
+          tickets[0] = u_axi.post_write(WINDOW_BASE + 16'(4 * 40), {16'h0, coef[40]});
+          tickets[1] = u_axi.post_write(WINDOW_BASE + 16'(4 * 41), {16'h0, coef[41]});
+        end
+        1: begin
+          tickets[0] = u_axi.post_write(REG_AVERAGE, 32'h0);
+          tickets[1] = u_axi.post_write(WINDOW_BASE + 16'(4 * 42), {16'h0, coef[42]});
+        end
+        2: begin
+          tickets[0] = u_axi.post_write(TWIDDLE_BASE + 16'(4 * 7), twiddle[7]);
+          tickets[1] = u_axi.post_write(REG_IRQ_ENABLE, 32'h0);
+        end
+        default: begin
+          tickets[0] = u_axi.post_write(REG_IRQ_ENABLE, 32'h0);
+          tickets[1] = u_axi.post_write(REG_AVERAGE, 32'h0);
+        end
+      endcase
+      tickets[2] = u_axi.post_write(addr, new_word);
+
+      // Read delay AXI cycles after the write's address and data are taken
+      deadline = cycle + 400;
+      while (!(u_axi.aw_sent > tickets[2] && u_axi.w_sent > tickets[2]) && cycle < deadline)
+        cycles(1);
+      if (cycle >= deadline)
+        fail($sformatf("read after held write: write to %h not taken with BREADY low", addr));
+      repeat (delay) @(posedge clk_axi);
+      @(negedge clk_core);
+      tr = u_axi.post_read(addr);
+
+      // Release BREADY once the read is answered or has had time to be
+      deadline = cycle + 80;
+      while (u_axi.read_done <= tr && cycle < deadline)
+        cycles(1);
+      u_axi.bready_mode = 0;
+      u_axi.wait_idle();
+
+      // The read must return the value written
+      resp = u_axi.read_resp[tr % 4096];
+      data = u_axi.read_data[tr % 4096];
+      for (int j = 0; j < 3; j++)
+        if (u_axi.write_resp[tickets[j] % 4096] != RESP_OKAY)
+          fail($sformatf("read after held write: write %0d of front %0d answered %s", j, front,
+                         resp_name(u_axi.write_resp[tickets[j] % 4096])));
+      if (resp != RESP_OKAY || data != new_word) begin
+        wrong = 1'b1;
+        if (read_order_wrong < 2)
+          fail($sformatf("read after held write: %s read %0d AXI cycles after a write of %h to %h was taken returned %s %h (front %0d)",
+                         kind, delay, new_word, addr, resp_name(resp), data, front));
+      end
+      axi_write(addr, old_word, RESP_OKAY, "read after held write: restore");
+    endtask
+
+    static task read_after_write_checks();
+      int cases;
+      logic wrong;
+      wait_engine_idle("read after held write");
+      read_order_wrong = 0;
+      cases = 0;
+      for (int front = 0; front < 4; front++)
+        for (int target = 0; target < 3; target++)
+          for (int delay = 0; delay <= 12; delay++) begin
+            held_write_read(front, target, delay, wrong);
+            cases++;
+            if (wrong)
+              read_order_wrong++;
+          end
+      if (read_order_wrong != 0)
+        fail($sformatf("read after held write: %0d of %0d reads were performed ahead of the complete write and returned the old value",
+                       read_order_wrong, cases));
+      else
+        note($sformatf("read after held write: %0d reads returned the value written", cases));
+    endtask
+
+    // Core edges from this falling edge to the one that takes sample position of the frame at the pins
+    static function int edges_to_sample(int position);
+      int left;
+      int k;
+      logic phase;
+      longint count;
+      left = position - u_source.position + 1;
+      k = 0;
+      phase = u_source.phase;
+      count = u_source.cycle;
+      while (left > 0) begin
+        k++;
+        phase = ~phase;
+        count++;
+        case (u_source.gap_mode)
+          1: if (phase) left--;
+          5: if (count % 3 == 0) left--;
+          6: if (count % 5 == 0) left--;
+          default: left--;
+        endcase
+      end
+      return k + 1;
+    endfunction
+
+    // One spectrum capture of impulse frames, each with a timed coefficient write
+    // The coefficient of the impulse is 0 until the write of its value from
+    // the window table, so a frame that used the old coefficient is all zero.
+    static task window_write_capture(input int gaps, input int count, input int frames [16], input int targets [16],
+                                     input string what);
+      int p;
+      int k;
+      int e;
+      int t;
+      int bad;
+      int zero_bins;
+      int trial;
+      int tries;
+      int aim;
+      int attempts;
+      int lead [2];
+      int played [16];
+      int measured [16];
+      int post_phase;
+      realtime post_ns;
+      realtime done_ns;
+      longint deadline;
+      logic [2:0] resp;
+      string mark;
+
+      // Zero the coefficient of the first impulse and measure the write's length in both phases
+      lead[0] = 20;
+      lead[1] = 20;
+      k = 4095 - window_impulse[frames[0]];
+      for (int j = 0; j < 2; j++) begin
+        post_phase = clk_axi;
+        post_ns = $realtime;
+        t = u_axi.post_write(WINDOW_BASE + 16'(4 * k), 32'h0);
+        u_axi.wait_write(t, resp);
+        lead[post_phase] = int'((response_ns - post_ns) / period_ns + 0.5);
+        cycles(1);
+      end
+
+      // Start a capture of up to 15 frames, one average each, beats judged here
+      write_ok(REG_AVERAGE, 32'd0);
+      write_ok(REG_IRQ_STATUS, 32'hF);
+      start_capture(CTRL_RUN, 1'b0, what);
+      u_dma.ignore = 1'b1;
+      record_beats = 1'b1;
+      recorded_averages = 0;
+      recorded_beat = 0;
+      recorded_last_errors = 0;
+      u_source.start_frames(0, 15, gaps, 1);
+      u_source.frame_list[0] = frames[0];
+
+      // One frame per attempt; an attempt that misses its distance is repeated with a corrected aim
+      trial = 0;
+      tries = 0;
+      aim = targets[0];
+      attempts = 0;
+      while (trial < count && attempts < 15) begin
+        played[attempts] = frames[trial];
+        p = window_impulse[frames[trial]];
+        k = 4095 - p;
+
+        // Put the response on an AXI edge the aimed distance before the impulse
+        while (u_source.frame_sent < attempts || u_source.position < p - 64)
+          cycles(1);
+        e = edges_to_sample(p);
+        if (gaps == 0 && (clk_axi ^ ((e - aim) % 2 != 0)) != 1'b1) begin
+          u_source.pause = 1;
+          cycles(1);
+        end
+        e = edges_to_sample(p);
+        while (e - lead[clk_axi] > aim) begin
+          cycles(1);
+          e = edges_to_sample(p);
+        end
+        post_phase = clk_axi;
+        post_ns = $realtime;
+        t = u_axi.post_write(WINDOW_BASE + 16'(4 * k), {16'h0, coef[k]});
+        u_axi.wait_write(t, resp);
+        done_ns = response_ns;
+        lead[post_phase] = int'((done_ns - post_ns) / period_ns + 0.5);
+        if (resp != RESP_OKAY)
+          fail($sformatf("%s: coefficient write answered %s", what, resp_name(resp)));
+
+        // Distance from the response to the impulse at the pins
+        while (u_source.frame_sent == attempts && u_source.position <= p)
+          cycles(1);
+        cycles(2);
+        measured[attempts] = int'((impulse_ns - done_ns) / period_ns);
+
+        // Next attempt: the same trial again, or the next one
+        tries++;
+        if (measured[attempts] != targets[trial] && tries < 3 && (gaps == 0 || measured[attempts] < targets[trial] - 1 ||
+                                                                 measured[attempts] > targets[trial] + 1))
+          aim = aim + targets[trial] - measured[attempts];
+        else begin
+          trial++;
+          tries = 0;
+          aim = targets[trial % 16];
+        end
+        attempts++;
+
+        // Zero the next coefficient now that this impulse has passed
+        if (trial < count && attempts < 15) begin
+          u_source.frame_list[attempts] = frames[trial];
+          k = 4095 - window_impulse[frames[trial]];
+          post_phase = clk_axi;
+          post_ns = $realtime;
+          t = u_axi.post_write(WINDOW_BASE + 16'(4 * k), 32'h0);
+          u_axi.wait_write(t, resp);
+          lead[post_phase] = int'((response_ns - post_ns) / period_ns + 0.5);
+        end
+      end
+      if (trial < count)
+        fail($sformatf("%s: %0d of %0d distances tried within 15 frames", what, trial, count));
+
+      // End the frames after the last attempt
+      u_source.frame_total = attempts;
+      u_source.wait_idle(4096 * 4, what);
+      stop_capture(60000, what);
+      deadline = cycle + 8000;
+      while (recorded_averages < attempts && cycle < deadline)
+        cycles(1);
+      cycles(20);
+      record_beats = 1'b0;
+      u_dma.ignore = 1'b0;
+      if (recorded_averages != attempts)
+        fail($sformatf("%s: %0d averages recorded, expected %0d", what, recorded_averages, attempts));
+      finish_capture(attempts, 1'b0, what);
+      if (recorded_last_errors != 0)
+        fail($sformatf("%s: %0d beats with result_last misplaced", what, recorded_last_errors));
+
+      // Every frame whose write was answered before its impulse uses the new coefficient
+      for (int i = 0; i < attempts; i++) begin
+        p = window_impulse[played[i]];
+        bad = 0;
+        zero_bins = 0;
+        for (int b = 0; b < 4096; b++) begin
+          if (recorded[i][b] != {8'h0, power[played[i] * 4096 + b]})
+            bad++;
+          if (recorded[i][b] == 32'h0)
+            zero_bins++;
+        end
+        window_trials++;
+        mark = "";
+        if (bad != 0)
+          mark = (zero_bins == 4096) ? " old" : " wrong";
+        window_covered = {window_covered, $sformatf(" %0d/%0d%s", p % 8, measured[i], mark)};
+        if (measured[i] >= 1 && bad != 0) begin
+          window_wrong++;
+          if (window_wrong <= 2)
+            fail($sformatf("%s: impulse at %0d (slot %0d), write response %0d cycles before it: %0d bins differ from the new coefficient%s",
+                           what, p, p % 8, measured[i], bad, (zero_bins == 4096) ? ", all zero as with the old one" : ""));
+        end else if (measured[i] < 1 && bad != 0 && zero_bins != 4096)
+          fail($sformatf("%s: impulse at %0d, write response %0d cycles after it: frame is neither the old nor the new coefficient's",
+                         what, p, -measured[i]));
+      end
+    endtask
+
+    static task window_write_checks();
+      int frames [16];
+      int targets [16];
+      int slot_six;
+      int slot_seven;
+      load_case("impulse");
+      for (int f = 0; f < 8; f++) begin
+        window_impulse[f] = -1;
+        for (int n = 0; n < 4096 && window_impulse[f] < 0; n++)
+          if (u_source.samples[f * 4096 + n] != 24'h0)
+            window_impulse[f] = n;
+        if (window_impulse[f] < 2048)
+          fail($sformatf("window write: impulse of frame %0d at %0d, not in the second half", f, window_impulse[f]));
+      end
+      window_trials = 0;
+      window_wrong = 0;
+      window_covered = "";
+
+      // Samples every cycle: rows at slots 6 and 7 close to the fetch, and slots 0, 2 and 4
+      frames = '{2, 2, 7, 7, 7, 6, 5, 0, 2, 0, 0, 0, 0, 0, 0, 0};
+      targets = '{1, 2, 1, 2, 3, 1, 1, 1, 5, 0, 0, 0, 0, 0, 0, 0};
+      window_write_capture(0, 9, frames, targets, "window write, valid every cycle");
+
+      // Gaps spread a row over more cycles after its fetch
+      frames = '{6, 5, 2, 7, 2, 7, 5, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+      targets = '{1, 3, 5, 8, 12, 16, 18, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+      window_write_capture(1, 7, frames, targets, "window write, valid every second cycle");
+      frames = '{6, 5, 2, 7, 2, 7, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+      targets = '{2, 5, 9, 14, 18, 20, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+      window_write_capture(5, 6, frames, targets, "window write, valid every third cycle");
+
+      note($sformatf("window write: slot and distance in cycles of each frame:%s", window_covered));
+      if (window_wrong != 0)
+        fail($sformatf("window write: %0d of %0d frames used the old coefficient although its write was answered before the impulse",
+                       window_wrong, window_trials));
+    endtask
+
+    static task test_first_average();
+      startup();
+      load_rams();
+      first_average_checks();
+    endtask
+
+    static task test_stop_sweep();
+      startup();
+      load_rams();
+      stop_sweep_checks();
+    endtask
+
+    static task test_read_after_write();
+      startup();
+      load_rams();
+      read_after_write_checks();
+    endtask
+
+    static task test_window_write();
+      startup();
+      load_rams();
+      window_write_checks();
+    endtask
+
+    // The four hazards in one run
+    static task test_hazards();
+      startup();
+      load_rams();
+      first_average_checks();
+      stop_sweep_checks();
+      read_after_write_checks();
+      window_write_checks();
+    endtask
+
   endclass
 
   // Run
@@ -1764,6 +2299,11 @@ module pnm_tb;
       "drain": bench::test_drain();
       "hist": bench::test_hist();
       "registers": bench::test_registers();
+      "first_average": bench::test_first_average();
+      "stop_sweep": bench::test_stop_sweep();
+      "read_after_write": bench::test_read_after_write();
+      "window_write": bench::test_window_write();
+      "hazards": bench::test_hazards();
       "resets": bench::test_resets();
       "random_reset": bench::test_random_reset();
       "overflow": bench::test_overflow();

@@ -31,6 +31,7 @@ module pnm_tb_axi
   localparam int TIMEOUT = 3000;
 
   // Ready policies: 0 held high, 1 toggling, 2 raised one cycle after valid, 3 random
+  // 4 held low, which keeps write responses in the slices
   int bready_mode = 0;
   int rready_mode = 0;
   // Request skew: 0 address and data together, 1 random delays on each channel
@@ -107,6 +108,7 @@ module pnm_tb_axi
       0: return 1'b1;
       1: return ~ready;
       2: return valid & ~ready;
+      4: return 1'b0;
       default: return random32() % 2 == 0;
     endcase
   endfunction

@@ -30,10 +30,13 @@ module pnm_tb_source
 
   // Valid patterns: 0 every cycle, 1 every other cycle, 2 random gaps,
   // 3 random gaps in the first frame of every average only, 4 long random bursts
+  // 5 one sample every third cycle, 6 one every fifth cycle
   int gap_mode = 0;
   int gap_average = 1;
   int burst_left = 0;
   logic phase = 1'b0;
+  // Cycles with valid held low ahead of the pattern, which shifts the rest by that many cycles
+  int pause = 0;
 
   // Explicit pattern: {valid, I, Q} per cycle
   logic [24:0] pattern [PATTERN];
@@ -60,6 +63,10 @@ module pnm_tb_source
 
   function automatic logic gap_allows();
     int frame_in_average;
+    if (pause > 0) begin
+      pause = pause - 1;
+      return 1'b0;
+    end
     case (gap_mode)
       0: return 1'b1;
       1: return phase;
@@ -70,6 +77,8 @@ module pnm_tb_source
           return 1'b1;
         return random32() % 4 != 0;
       end
+      5: return cycle % 3 == 0;
+      6: return cycle % 5 == 0;
       default: begin
         if (burst_left == 0)
           burst_left = (random32() % 2 == 0) ? random_range(1, 40) : -random_range(1, 9);
