@@ -252,4 +252,4 @@ covers each finding, not its result, which stands in the run records.
        it holds for.
      - The testbench of each revision against its own model and cases (the
        frozen bench for ``pnm`` and ``pnm_eco``, the patched bench with
-       ``+test=round`` for the rounded revisions), and the model's self-test
+       ``+test=hazards_round`` for the rounded revisions), and the model's self-test

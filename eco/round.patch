@@ -384,7 +384,7 @@ index caa1eee..5597796 100644
      end
    end
 diff --git a/tb/pnm_tb.sv b/tb/pnm_tb.sv
-index ed52481..6807019 100644
+index 11f7aee..4e920ec 100644
 --- a/tb/pnm_tb.sv
 +++ b/tb/pnm_tb.sv
 @@ -181,6 +181,7 @@ module pnm_tb;
@@ -395,7 +395,7 @@ index ed52481..6807019 100644
    logic [31:0] case_config [128];
    logic [31:0] hist_case [256];
    logic [31:0] hist_model [256];
-@@ -474,6 +475,20 @@ module pnm_tb;
+@@ -517,6 +518,20 @@ module pnm_tb;
                       name, case_frames, case_fft_shift, case_mag_shift, case_config[3][0]));
      endtask
  
@@ -416,7 +416,7 @@ index ed52481..6807019 100644
      static function logic frames_overflow(int first, int count);
        logic any;
        any = 1'b0;
-@@ -1735,6 +1750,80 @@ module pnm_tb;
+@@ -1778,6 +1793,91 @@ module pnm_tb;
          fail($sformatf("%s: OVERFLOW_COUNT moved from %0d to %0d over captures without a frame", what, start_count, end_count));
      endtask
  
@@ -471,6 +471,17 @@ index ed52481..6807019 100644
 +    static task test_round();
 +      startup();
 +      load_rams();
++      round_checks();
++    endtask
++
++    // The four hazards and the rounding checks in one run
++    static task test_hazards_round();
++      test_hazards();
++      round_checks();
++    endtask
++
++    static task round_checks();
++      u_dma.ready_mode = 0;
 +
 +      // Ties at shift 15 and 7, one spectrum per average
 +      load_case("round15");
@@ -497,11 +508,12 @@ index ed52481..6807019 100644
      static task test_overflow();
        startup();
        load_rams();
-@@ -1767,6 +1856,7 @@ module pnm_tb;
+@@ -2307,6 +2407,8 @@ module pnm_tb;
        "resets": bench::test_resets();
        "random_reset": bench::test_random_reset();
        "overflow": bench::test_overflow();
 +      "round": bench::test_round();
++      "hazards_round": bench::test_hazards_round();
        default:        fail($sformatf("unknown test %s", test_name));
      endcase
      bench::cycles(20);

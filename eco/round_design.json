@@ -95,7 +95,7 @@
       "+test=random_reset +seed=1 +cases=build/round/src/tests/cases",
       "+test=random_reset +seed=2 +cases=build/round/src/tests/cases",
       "+test=overflow +cases=build/round/src/tests/cases",
-      "+test=round +cases=build/round/src/tests/cases"
+      "+test=hazards_round +cases=build/round/src/tests/cases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -73,6 +73,9 @@ an average and averages of 3 and 2, then a SCALE write in the middle of
 frame 2 of 6, in both directions between s = 7 and 15. Frame 0 must match
 the old setting, frames 3 to 5 the new one, and each bin of frames 1 and 2
 either.
+The bench takes at most 12 runs, so the patched design file runs these
+checks after the four hazard checks of the frozen bench, in one run
+(``+test=hazards_round``). ``+test=round`` runs them alone.
 
 .. list-table::
    :header-rows: 1
