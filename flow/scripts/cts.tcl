@@ -19,11 +19,14 @@ source $::env(FLOW_SCRIPTS_DIR)/clock_gates.tcl
 clone_clock_gates $::env(CTS_GATE_MAX_FANOUT) $::env(CTS_GATE_CELL)
 detailed_placement
 
+# Build the enable trees of the cloned gates
+source $::env(FLOW_SCRIPTS_DIR)/control_tree.tcl
+build_enable_trees BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L $::env(CONTROL_MAX_FANOUT)
+
 # Build the test controls' trees
 # The clones hang on the old gates' scan_mode nets, so both trees are built
 # again here, ahead of the clock tree, and the controls are freed to report
 # their slew.
-source $::env(FLOW_SCRIPTS_DIR)/control_tree.tcl
 foreach port {scan_en scan_mode} {
   build_control_tree $port BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L $::env(CONTROL_MAX_FANOUT)
 }
