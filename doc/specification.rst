@@ -463,7 +463,9 @@ frame of zeros plus the FFT pipeline. The outputs of a partial frame are not
 accumulated, and an unfinished average is discarded. The drain-and-clear
 sweep then sends the rows of the last finished average that the fused drain
 has not reached, from where it stopped, and clears the banks. In RxMER mode a
-running sweep completes, and the banks are cleared. BUSY then falls and stays
+running sweep completes, and the banks are cleared. Subcarriers held in the
+skid buffer that finish an average are summed and that average is sent
+first. BUSY then falls and stays
 low for at least two core cycles, so the control unit sees every stop. A
 pending mode change then starts.
 
@@ -505,7 +507,8 @@ Control unit
 read address channels have two-entry skid buffers behind registered ready
 outputs, and the response channels have two-entry register slices enabled by
 their ready inputs. The unit performs one access at a time and takes a
-complete write before a waiting read. The registers up to IRQ_ENABLE are
+complete write before a waiting read, also while the write waits for room in
+its response slice. The registers up to IRQ_ENABLE are
 ``clk_axi`` flops.
 
 The bridge reaches the RAM windows and the counters on ``clk_core``. Its core
