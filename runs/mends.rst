@@ -95,3 +95,33 @@ check uses the impulse positions of its case, so slots 1, 3 and 5 are not
 hit, and with samples every second cycle only odd distances are reached.
 The bench builds the RTL without Verilator's ``--assert``, so the RTL's own
 assertions are not evaluated in these runs.
+
+Layout of the mended base
+-------------------------
+
+Synthesis of the mended RTL gave 79,659 cells (24,688 um2), 588 more than
+the frozen RTL's 79,071. Global placement and its repair ended at -10.6 ps
+(TNS -832.6 ps), the worst path on the ``scan_en`` fanout, which the clock
+tree stage rebuilds.
+
+The first run's repair after the tree opened at -360.7 ps at SS and stalled
+at -51.7 ps on 787 endpoints after 900 passes, every one of the worst an
+enable pin of the 256 clones of the FFT pipeline enable's clock gate::
+
+   0* |   0 |   0 |  0 | 0 | 0 | +0.0% | -360.713 | -16280.1 | -42485.1 | 787 | _141900__clone_253/ENA
+ 890* |   6 |  53 | 13 | 4 | 0 | +0.0% |  -51.723 | -14983.4 | -10541.6 | 787 | _141900__clone_253/ENA
+
+The clones share one enable net across the FFT's area, and the placement's
+repair had strung it as a chain of twelve buffers, five of them BUFx24 wire
+repeaters in series: 870 ps from the enable flop's clock pin to the
+farthest gate, which is clocked about 160 ps ahead of the flop. The run was
+stopped. The clock tree stage now rebuilds the enable of every cloned gate
+family with more than ``CONTROL_MAX_FANOUT`` loads as a tree by location,
+from the logic that drives it, with the builder of the test controls' trees
+(``build_enable_trees``). On the stalled run's tree database the enable's 315
+loads got 17 buffers in two levels, that gate's enable arrived at 1,052 ps
+instead of 1,607 ps, and the worst setup before repair rose to -86.3 ps (the
+accumulator's write data). In the flow, one of the 48 cloned families
+qualified, and the repair after the tree ended at +0.1 ps (release 1.0.1
+run: -20.3 ps). Global routing had no overflow, and its repair started at
+-42.0 ps.
