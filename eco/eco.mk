@@ -31,7 +31,7 @@ endef
 $(eval $(call eco_stamp,start,$(ECO_BASE)))
 $(eval $(call eco_stamp,route,$(ECO_ROUTE_DIR)/7_route.odb $(ECO_SDC) $(ECO_SETTINGS) $(ECO_EDITS) \
   $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/scan_reorder.tcl $(FLOW_SCRIPTS)/tree_report.tcl, \
-  ROUTE_CORES ECO_HOLD_MARGIN ECO_ROUTE_END_ITER))
+  ROUTE_CORES ECO_HOLD_MARGIN ECO_ROUTE_END_ITER ECO_REWIRE_MARGIN))
 $(eval $(call eco_stamp,final,$(ECO_DIR)/7_route.odb $(ECO_SDC) $(ECO_SETTINGS) $(FLOW_SCRIPTS)/final.tcl, \
   ROUTE_CORES FINAL_FILL_CELLS))
 $(eval $(call eco_stamp,views,$(ECO_DIR)/8_final.odb $(ECO_SDC) $(ECO_SETTINGS) $(FLOW_SCRIPTS)/views.tcl, \

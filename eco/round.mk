@@ -102,7 +102,7 @@ $(eval $(call round_stamp,$(1)_start,,$(2)))
 $(eval $(call round_stamp,$(1)_route,$(ROUND_SETTINGS) $(ROUND_EDITS) $(FLOW_SCRIPTS)/eco.tcl \
   $(CURDIR)/eco/round_route.tcl $(FLOW_SCRIPTS)/scan_reorder.tcl $(FLOW_SCRIPTS)/tree_report.tcl, \
   $(ROUND_DIR)/$(1)/route/7_route.odb $(ROUND_CONES) $(ROUND_DIR)/$(1)/pnm_func.sdc $(ROUND_DIR)/$(1)/pnm_shift.sdc, \
-  ROUTE_CORES ECO_HOLD_MARGIN ECO_ROUTE_END_ITER ROUND_REWIRE_MARGIN))
+  ROUTE_CORES ECO_HOLD_MARGIN ECO_ROUTE_END_ITER ECO_REWIRE_MARGIN ROUND_REWIRE_MARGIN))
 $(eval $(call round_stamp,$(1)_final,$(ROUND_SETTINGS) $(FLOW_SCRIPTS)/final.tcl, \
   $(ROUND_DIR)/$(1)/7_route.odb $(ROUND_DIR)/$(1)/pnm_func.sdc, \
   ROUTE_CORES FINAL_FILL_CELLS))
@@ -143,7 +143,7 @@ $(eval $(call round_stamp,$(1)_timing,$(ROUND_SETTINGS) $(FLOW_SCRIPTS)/eco.tcl 
   $(CURDIR)/eco/round_guides.tcl \
   $(FLOW_SCRIPTS)/scan_reorder.tcl $(FLOW_SCRIPTS)/tree_report.tcl, \
   $(ROUND_DIR)/$(1)/route/7_eco.odb $(ROUND_DIR)/$(1)/pnm_func.sdc $(ROUND_DIR)/$(1)/pnm_shift.sdc, \
-  ROUTE_CORES ECO_HOLD_MARGIN ECO_ROUTE_END_ITER ROUND_REWIRE_MARGIN))
+  ROUTE_CORES ECO_HOLD_MARGIN ECO_ROUTE_END_ITER ECO_REWIRE_MARGIN ROUND_REWIRE_MARGIN))
 $(ROUND_DIR)/$(1)/7_route.odb: $(ROUND_STAMPS)/$(1)_timing.sha
 	mkdir -p $(ROUND_DIR)/$(1)/timing
 	rm -f $(ROUND_DIR)/$(1)/timing/7_eco.odb $(ROUND_DIR)/$(1)/timing/7_eco_partial.odb

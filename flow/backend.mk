@@ -52,6 +52,9 @@ export ECO_HOLD_MARGIN = 5
 export ECO_ROUTE_END_ITER = 20
 ECO_EDITS_TCL ?=
 ECO_ROUTE_SESSIONS = 1 2 3 4 5 6
+# Nets that the router re-wires beside a changed cell are accepted within
+# this distance (um) of the cell (flow/scripts/eco.tcl)
+export ECO_REWIRE_MARGIN = 10
 
 # Fill
 export FINAL_FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
@@ -72,7 +75,7 @@ $(eval $(call flow_stamp,route,$(FLOW_BUILD_DIR)/6_groute.odb $(FLOW_SDC) $(BACK
   $(FLOW_SCRIPTS)/route.tcl, ROUTE_CORES DETAILED_ROUTE_MIN_SLACK))
 $(eval $(call flow_stamp,eco,$(FLOW_BUILD_DIR)/7_route.odb $(FLOW_SDC) $(BACKEND_SETTINGS) \
   $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/scan_reorder.tcl $(FLOW_SCRIPTS)/tree_report.tcl $(ECO_EDITS_TCL), \
-  ROUTE_CORES ECO_HOLD_MARGIN ECO_ROUTE_END_ITER ECO_EDITS_TCL))
+  ROUTE_CORES ECO_HOLD_MARGIN ECO_ROUTE_END_ITER ECO_EDITS_TCL ECO_REWIRE_MARGIN))
 $(eval $(call flow_stamp,final,$(FLOW_BUILD_DIR)/$(FINAL_SOURCE) $(FLOW_SDC) $(BACKEND_SETTINGS) \
   $(FLOW_SCRIPTS)/final.tcl, ROUTE_CORES FINAL_SOURCE FINAL_FILL_CELLS))
 $(eval $(call flow_stamp,views,$(FLOW_BUILD_DIR)/8_final.odb $(FLOW_SDC) $(BACKEND_SETTINGS) \

@@ -183,6 +183,44 @@ proc wire_geometry { wire } {
   return $geometry
 }
 
+# Whether a wire is an older wire less some of its shapes
+# The encoded wire is cut into its paths, each starting at a path opcode,
+# and every path of the new wire must be one of the old wire's.
+proc wire_paths { wire } {
+  set paths {}
+  set path {}
+  set count [$wire length]
+  for { set index 0 } { $index < $count } { incr index } {
+    set opcode [expr {[$wire getOpcode $index] & 31}]
+    if { $opcode == 0 && [llength $path] } {
+      lappend paths $path
+      set path {}
+    }
+    if { $opcode != 3 } {
+      lappend path $opcode [$wire getData $index]
+    }
+  }
+  if { [llength $path] } {
+    lappend paths $path
+  }
+  return $paths
+}
+
+proc wire_trimmed { wire old_wire } {
+  if { $wire eq "NULL" || $old_wire eq "NULL" } {
+    return 0
+  }
+  set old_paths [wire_paths $old_wire]
+  foreach path [wire_paths $wire] {
+    set index [lsearch -exact $old_paths $path]
+    if { $index < 0 } {
+      return 0
+    }
+    set old_paths [lreplace $old_paths $index $index]
+  }
+  return 1
+}
+
 # Compare every net's wire with the routed base
 # Returns the nets whose wire geometry differs from the base's, or that the
 # base does not have.
@@ -602,9 +640,66 @@ if { $::env(ECO_STEP) eq "route" && [llength $::unrouted_nets] == 0 } {
     }
   }
   puts "Nets with new wires: [llength $rewired], of [llength $changed_nets] changed by the ECO"
+
+  # Accept nets that the router re-wired beside a changed cell
+  # The router repairs a marker only in the region around it, so a net
+  # that it re-wires while clearing the ECO's markers passes near a cell
+  # that the ECO added, resized or moved. Such a net is accepted if the box
+  # of its pins meets a changed cell's box widened by ECO_REWIRE_MARGIN um.
+  # A net whose wire only lost shapes, such as a patch that the router found
+  # twice, adds no metal and is accepted wherever it lies. Both kinds are
+  # listed in 7_eco_rewired.txt. Any other re-wired net still stops the stage.
+  set accepted {}
   if { [llength $stray] } {
-    error "The ECO route changed the wires of [llength $stray] nets that the ECO did not change: [lrange $stray 0 19]"
+    set block [ord::get_db_block]
+    set start [odb::dbDatabase_create]
+    odb::read_db $start $::env(FLOW_BUILD_DIR)/7_route.odb
+    set start_block [[$start getChip] getBlock]
+    set margin [expr { round($::env(ECO_REWIRE_MARGIN) * [$block getDbUnitsPerMicron]) }]
+    set areas {}
+    foreach inst [$block getInsts] {
+      set old [$start_block findInst [$inst getName]]
+      if { $old ne "NULL" && [[$old getMaster] getName] eq [[$inst getMaster] getName] \
+        && [$old getLocation] eq [$inst getLocation] } {
+        continue
+      }
+      set box [$inst getBBox]
+      lappend areas [list [expr { [$box xMin] - $margin }] [expr { [$box yMin] - $margin }] \
+        [expr { [$box xMax] + $margin }] [expr { [$box yMax] + $margin }]]
+    }
+    set outside {}
+    foreach name $stray {
+      if { [wire_trimmed [[$block findNet $name] getWire] [[$start_block findNet $name] getWire]] } {
+        lappend accepted $name
+        continue
+      }
+      set box [[$block findNet $name] getTermBBox]
+      set near 0
+      foreach area $areas {
+        lassign $area x_min y_min x_max y_max
+        if { [$box xMax] >= $x_min && [$box yMax] >= $y_min && [$box xMin] <= $x_max && [$box yMin] <= $y_max } {
+          set near 1
+          break
+        }
+      }
+      if { $near } {
+        lappend accepted $name
+      } else {
+        lappend outside $name
+      }
+    }
+    odb::dbDatabase_destroy $start
+    if { [llength $outside] } {
+      error "The ECO route changed the wires of [llength $outside] nets that the ECO did not change: [lrange $outside 0 19]"
+    }
+    set changed_file [open $::env(FLOW_BUILD_DIR)/7_eco_changed.txt a]
+    puts $changed_file [join [lsort $accepted] \n]
+    close $changed_file
   }
+  set list_file [open $::env(FLOW_BUILD_DIR)/7_eco_rewired.txt w]
+  puts -nonewline $list_file [join [lsort $accepted] \n]
+  close $list_file
+  puts "Accepted [llength $accepted] re-wired nets that the ECO did not change (7_eco_rewired.txt): [lrange [lsort $accepted] 0 19]"
   save_stage 7_eco.odb
 
   # Report on the patched layout
