@@ -1,7 +1,7 @@
 Greisen-PNM integration notes
 =============================
 
-The ``pnm`` block is a hard macro of 475.902 by 111.780 um (as
+The ``pnm`` block is a hard macro of 475.038 by 111.510 um (as
 written in its LEF), long and narrow, placed between the front end on its
 north side and the OFDM demodulator on its south side. The sample input
 enters on the north edge near the west end and the RxMER stream on the south
@@ -26,8 +26,8 @@ die. The pins of the west and east edges are on M4 and those of the north and
 south edges on M5. Pins of one group are 0.096 um apart, on every second
 routing track, so each group takes only a few micrometres of its edge. The
 positions below are pin centres measured from the south-west corner of the
-die. The base revision's come from the final database of route 5, and the
-ECO revision's from that of its third routed round.
+die. They come from the final databases of both revisions on the layout of
+the mended RTL.
 
 .. list-table::
    :header-rows: 1
@@ -94,9 +94,9 @@ Base revision
 ECO revision
 ~~~~~~~~~~~~
 
-These tables come from the final database of the ECO revision's third
-routed round (``runs/eco.rst``). Only the edit script places pins, and the
-ECO stage around it moves none.
+These tables come from the final database of the ECO revision on the layout
+of the mended RTL. Only the edit script places pins, and the ECO stage
+around it moves none.
 
 .. include:: pin_map_pnm_eco.rst
 
@@ -120,21 +120,56 @@ Clocks
 The two clocks must be synchronous with their rising edges aligned at the
 block's pins. The block times every path between them as a single-cycle path
 of 941 ps with both clocks starting at time zero on their pins, and contains
-no synchronizer. An offset between the two pins adds to the skew of every
-crossing path, so it must stay within the hold margin that the routed block
-reports. The block has no other clock and no asynchronous input. In scan
-shift both clocks run at 5.0 ns.
+no synchronizer. The block has no other clock and no asynchronous input. In
+scan shift both clocks run at 5.0 ns.
+
+An offset between the two pins shifts the slack of every crossing path. A
+later ``clk_axi`` takes it from the hold of the ``clk_core`` to ``clk_axi``
+paths and from the setup of the ``clk_axi`` to ``clk_core`` paths, and an
+earlier one from the other two. The hand-off Liberty models hold only port
+arcs, so a chip-level run on the views cannot see these paths. Keep the
+offset at the pins inside the window below, in which the SDC's uncertainty
+(30 ps setup, 8 ps hold) is still held. The figures are the worst slack of
+the crossing paths in the functional mode on the layout of the mended RTL
+(``make clock-window`` on the timing reports of both revisions, which gave
+the same figures).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup, ``clk_core`` to ``clk_axi``
+     - Hold, ``clk_core`` to ``clk_axi``
+     - Setup, ``clk_axi`` to ``clk_core``
+     - Hold, ``clk_axi`` to ``clk_core``
+   * - SS
+     - 203.5 ps
+     - 26.2 ps
+     - 25.1 ps
+     - 111.9 ps
+   * - TT
+     - 407.2 ps
+     - 22.2 ps
+     - 269.1 ps
+     - 63.4 ps
+   * - FF
+     - 513.8 ps
+     - 22.0 ps
+     - 401.5 ps
+     - 28.8 ps
+
+``clk_axi`` may therefore arrive at most 22.0 ps later and at most 28.8 ps
+earlier than ``clk_core`` at the block's pins, both bound at FF.
 
 Each clock has its own tree inside the block, starting at its pin on the west
-edge. On the signed-off layout (route 5 with its routed ECO, extracted, at
-SS) the ``clk_core`` registers are clocked 438.9 to 524.0 ps after the pin
-(mean 483.4 ps) and the ``clk_axi`` registers 517.4 to 538.4 ps (mean
-523.4 ps); the root of the ``clk_axi`` tree is delayed to match on the
-estimate of the tree stage, and the routed block keeps it 40 ps later. The
-port budgets below count from the mean clock arrival over the registers of
-each clock. The specification holds every register on a port path to within
-30 ps of that mean; there the ``clk_core`` port registers lie within 26.6 ps
-of it and the ``clk_axi`` port registers within 7.0 ps at SS.
+edge. On the layout of the mended RTL (extracted, at SS) the ``clk_core``
+registers are clocked 430.9 to 529.4 ps after the pin (mean 478.2 ps) and
+the ``clk_axi`` registers 515.6 to 535.3 ps (mean 521.5 ps). The root of the
+``clk_axi`` tree is delayed to match on the estimate of the tree stage, and
+the routed block keeps it 43 ps later. The port budgets below count from the
+mean clock arrival over the registers of each clock. The specification holds
+every register on a port path to within 30 ps of that mean. The sign-off
+measures 28.1 ps for ``clk_core`` and 4.0 ps for ``clk_axi`` at SS.
 
 Resets
 ------
@@ -477,7 +512,9 @@ hold summaries (worst slack, total negative slack, failing endpoints), the
 20 worst endpoints and the worst path of each check into
 ``build/views/timing`` and ``build/eco/views/timing``, one session a corner.
 They hold ``scan_en`` and ``scan_mode`` by each mode's case analysis, as the
-SDC files and the sign-off do. Excerpts are in ``runs/timing.rst``.
+SDC files and the sign-off do. Each report ends with the worst setup and
+hold slack of the clock crossings in each direction. Excerpts are in the run
+record of the timing reports.
 
 Differences between the revisions
 ---------------------------------
@@ -495,8 +532,8 @@ other edges stay where they are.
      - ``pnm``
      - ``pnm_eco``
    * - Result pins (131)
-     - East edge, M4, y 44.268 to 56.748 um
-     - South edge, west third, M5, x 146.124 to 158.604 um
+     - East edge, M4, y 43.980 to 56.460 um
+     - South edge, west third, M5, x 145.836 to 158.316 um
    * - Result budget
      - 40% in and out
      - 50% in and out

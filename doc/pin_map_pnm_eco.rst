@@ -1,9 +1,9 @@
-.. Written by flow/scripts/pin_map.tcl from pnm_eco, third routed round (build/eco/8_final.odb, flow of f177e1c on the base's route 5), commit 1de01a1.
+.. Written by flow/scripts/pin_map.tcl from pnm_eco, the ECO revision on the mended RTL's layout (build/eco/8_final.odb of make eco-views at commit 6263e3b), commit 6263e3b.
    Edit the generator or its database, not this file.
 
-Die 475.902 x 111.780 um. Positions are pin centres in um from the south-west corner of the die, x along the north and south edges and y along the west and east edges.
+Die 475.038 x 111.510 um. Positions are pin centres in um from the south-west corner of the die, x along the north and south edges and y along the west and east edges.
 
-.. list-table:: Signal pins by edge, pnm_eco, third routed round (build/eco/8_final.odb, flow of f177e1c on the base's route 5), commit 1de01a1
+.. list-table:: Signal pins by edge, pnm_eco, the ECO revision on the mended RTL's layout (build/eco/8_final.odb of make eco-views at commit 6263e3b), commit 6263e3b
    :header-rows: 1
    :widths: 16 12 16 56
 
@@ -14,21 +14,21 @@ Die 475.902 x 111.780 um. Positions are pin centres in um from the south-west co
    * - West
      - 137
      - M4
-     - 48.204 to 86.796
+     - 48.108 to 86.796
    * - North
      - 25
      - M5
-     - 23.724 to 26.028
+     - 23.436 to 25.740
    * - South
      - 171
      - M5
-     - 146.124 to 367.980
+     - 145.836 to 367.404
    * - East
      - 0
      -
      -
 
-.. list-table:: West edge, south to north, pnm_eco, third routed round (build/eco/8_final.odb, flow of f177e1c on the base's route 5), commit 1de01a1
+.. list-table:: West edge, south to north, pnm_eco, the ECO revision on the mended RTL's layout (build/eco/8_final.odb of make eco-views at commit 6263e3b), commit 6263e3b
    :header-rows: 1
    :widths: 46 10 10 34
 
@@ -39,35 +39,35 @@ Die 475.902 x 111.780 um. Positions are pin centres in um from the south-west co
    * - ``scan_en``
      - 1
      - M4
-     - 48.204
+     - 48.108
    * - ``scan_in[0]`` to ``[7]``
      - 8
      - M4
-     - 48.300 to 48.972
+     - 48.204 to 48.876
    * - ``scan_mode``
      - 1
      - M4
-     - 49.068
+     - 48.972
    * - ``scan_out[0]`` to ``[7]``
      - 8
      - M4
-     - 49.164 to 49.836
+     - 49.068 to 49.740
    * - ``axi_rst_n``
      - 1
      - M4
-     - 55.692
+     - 55.596
    * - ``clk_axi``
      - 1
      - M4
-     - 55.788
+     - 55.692
    * - ``clk_core``
      - 1
      - M4
-     - 55.884
+     - 55.788
    * - ``core_rst_n``
      - 1
      - M4
-     - 55.980
+     - 55.884
    * - ``irq``
      - 1
      - M4
@@ -141,7 +141,7 @@ Die 475.902 x 111.780 um. Positions are pin centres in um from the south-west co
      - M4
      - 86.796
 
-.. list-table:: North edge, west to east, pnm_eco, third routed round (build/eco/8_final.odb, flow of f177e1c on the base's route 5), commit 1de01a1
+.. list-table:: North edge, west to east, pnm_eco, the ECO revision on the mended RTL's layout (build/eco/8_final.odb of make eco-views at commit 6263e3b), commit 6263e3b
    :header-rows: 1
    :widths: 46 10 10 34
 
@@ -152,17 +152,17 @@ Die 475.902 x 111.780 um. Positions are pin centres in um from the south-west co
    * - ``sample_i[0]`` to ``[11]``
      - 12
      - M5
-     - 23.724 to 24.780
+     - 23.436 to 24.492
    * - ``sample_q[0]`` to ``[11]``
      - 12
      - M5
-     - 24.876 to 25.932
+     - 24.588 to 25.644
    * - ``sample_valid``
      - 1
      - M5
-     - 26.028
+     - 25.740
 
-.. list-table:: South edge, west to east, pnm_eco, third routed round (build/eco/8_final.odb, flow of f177e1c on the base's route 5), commit 1de01a1
+.. list-table:: South edge, west to east, pnm_eco, the ECO revision on the mended RTL's layout (build/eco/8_final.odb of make eco-views at commit 6263e3b), commit 6263e3b
    :header-rows: 1
    :widths: 46 10 10 34
 
@@ -173,38 +173,38 @@ Die 475.902 x 111.780 um. Positions are pin centres in um from the south-west co
    * - ``result_data[0]`` to ``[127]``
      - 128
      - M5
-     - 146.124 to 158.316
+     - 145.836 to 158.028
    * - ``result_last``
      - 1
      - M5
-     - 158.412
+     - 158.124
    * - ``result_ready``
      - 1
      - M5
-     - 158.508
+     - 158.220
    * - ``result_valid``
      - 1
      - M5
-     - 158.604
+     - 158.316
    * - ``rxmer_index[0]`` to ``[12]``
      - 13
      - M5
-     - 364.236 to 365.388
+     - 363.660 to 364.812
    * - ``rxmer_last``
      - 1
      - M5
-     - 365.484
+     - 364.908
    * - ``rxmer_power[0]`` to ``[23]``
      - 24
      - M5
-     - 365.580 to 367.788
+     - 365.004 to 367.212
    * - ``rxmer_ready``
      - 1
      - M5
-     - 367.884
+     - 367.308
    * - ``rxmer_valid``
      - 1
      - M5
-     - 367.980
+     - 367.404
 
-The east edge has no signal pin in pnm_eco, third routed round (build/eco/8_final.odb, flow of f177e1c on the base's route 5).
+The east edge has no signal pin in pnm_eco, the ECO revision on the mended RTL's layout (build/eco/8_final.odb of make eco-views at commit 6263e3b).

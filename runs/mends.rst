@@ -125,3 +125,92 @@ accumulator's write data). In the flow, one of the 48 cloned families
 qualified, and the repair after the tree ended at +0.1 ps (release 1.0.1
 run: -20.3 ps). Global routing had no overflow, and its repair started at
 -42.0 ps.
+
+Detailed routing took 63 minutes at 8 threads and 32 GB and ended with 0
+violations (19,229, 1,888, 944, 18, 4, 4 and 0 after its passes). On the
+extracted layout the routed ECO found setup +11.8 ps at SS and one hold miss
+of -0.4 ps at FF, and added 8 hold cells (5 on scan inputs) on 15 nets. Its
+route session reached 0 violations in 1,331 s, and the stage then stopped
+on one net that it had not changed::
+
+   Nets with new wires: 16, of 15 changed by the ECO
+   Error: eco.tcl, 621 The ECO route changed the wires of 1 nets that the ECO did not change: _012676_
+
+``_012676_`` is a scan net under the macros, 80 um from the nearest new
+cell. Its new wire equals the old one less two identical patch shapes that
+the old wire held twice, so it gained no metal. The stage now accepts a net
+whose every path is one of its old wire's paths, and a net whose pins lie
+within ``ECO_REWIRE_MARGIN`` (10 um) of a changed cell, and lists both in
+``7_eco_rewired.txt``. Any other re-wired net still stops it: with the
+margin rule alone, the amended check stopped on the same net. The route
+session was not repeated. One session of the amended step on the saved
+``7_eco_partial.odb`` (no net left to route, so only the check ran) wrote
+``7_eco.odb``, and the stage's stamp was renewed. A whole run from the
+RTL repeats the stage in one go.
+
+Sign-off of the base
+--------------------
+
+``signoff run signoff/pnm.toml --record`` on that layout (flow of commit
+6263e3b) gave SIGNOFF PASS, 28 checks passed, and wrote its figures to
+``runs/signoff.csv``. ``checks/final_checks.sh base`` passed the four-state
+reset check, the 48 random-start runs, the SLVT share (9.77% of 87,951
+cells) and the scan shift through all 8 chains, and failed the clock-tree
+check at SS in both modes::
+
+   clock_tree: clk_core: 18986 tree pins, worst slew 86.5 ps (rise) at sram_clock_buffer_2/A, 1 pins over the 85 ps limit
+   CHECK clock_tree FAIL: 1 clock tree pins over the limit at slow, pnm_func.sdc (worst 86.5 ps rise at sram_clock_buffer_2/A, limit 85 ps)
+
+The sign-off's electrical check judges slew against Liberty's 320 ps and
+does not see the SDC's clock-path limit, so only the project's check fails.
+The pin is the input of the SRAM tap buffer of accumulator bank 2. The tap
+step hangs each SRAM clock pin on a tree net whose input slew is fast enough
+and whose buffer lies within 60 um, but after the step that centres the
+drivers of slow tree nets. The tap on ``clknet_3_7_0_clk_core_regs`` put a
+buffer 116 um from the net's driver, and the clock tree stage ended with 13
+tree pins over 85 ps on estimated wires (worst 119.6 ps at
+``sram_clock_buffer_9/A``), of which extraction left one. On the stage's
+database a second centring pass after the taps moved that net's driver and
+two others. The flow takes that pass from the next run on (commit that
+records this run); this layout does not have it.
+
+The same check reports the port registers of ``clk_core`` within 31.9 ps of
+their mean at SS (197 registers, target 30 ps). The sign-off's own port-skew
+figure, over its 210 port registers, is 28.1 ps at SS (limit 47.1 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off, extracted)
+     - Release 1.0.1
+     - Mended RTL
+   * - Synthesized cells
+     - 79,057
+     - 79,645
+   * - Die
+     - 475.9 x 111.8 um (53,196 um2)
+     - 475.0 x 111.5 um (52,971 um2)
+   * - Cells after the routed ECO
+     - 87,505
+     - 87,951
+   * - Setup at SS, TT, FF
+     - +2.9, +195.9, +272.9 ps
+     - +11.8, +191.4, +266.2 ps
+   * - Hold at SS, TT, FF
+     - +18.2, +11.5, +5.2 ps
+     - +16.2, +10.0, +3.2 ps
+   * - Port skew at SS (sign-off)
+     -
+     - 28.1 ps
+   * - IR drop VDD, VSS
+     - 1.65%, 1.55%
+     - 1.64%, 1.80%
+   * - Power at TT
+     - 120.6 mW
+     - 120.6 mW
+   * - DRC stock markers
+     - 72,734
+     - 72,150
+   * - Worst clock tree pin at SS (project check)
+     - 60.3 ps
+     - 86.5 ps, over the 85 ps limit

@@ -345,6 +345,17 @@ foreach entry $sram_taps {
 detailed_placement
 estimate_parasitics -placement
 
+# Centre the drivers that the SRAM taps slowed
+# A tap adds a buffer and a stub up to 60 um long to a net that was fast
+# enough, so the slow nets are looked for again.
+foreach pass {1 2 3} {
+  if { [centre_slow_drivers $::env(CTS_CENTRE_SLEW)] == 0 } {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Reorder the scan chains by leaf net
 source $::env(FLOW_SCRIPTS_DIR)/scan_reorder.tcl
 reorder_scan_chains [expr {$::env(SCAN_CHAINS_CORE) + $::env(SCAN_CHAINS_AXI)}]
