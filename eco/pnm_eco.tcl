@@ -226,25 +226,28 @@ foreach port $result_ports {
 }
 
 # Take the base's buffers off result_ready
-# The base put a hold cell and a port buffer in series at the old pin (101
-# and 46 ps at SS in the base's extracted timing). The new route is far
-# longer than the hold delay they gave, so both go, and the repeater chain
-# drives the result slice's gates itself.
+# The base put a port buffer at the old pin and hold buffers behind it (101
+# and 46 ps at SS in the first base's extracted timing). The new route is
+# far longer than the hold delay they gave, so every buffer between the pin
+# and the result slice's gates goes, and the repeater chain drives those
+# gates itself.
 set ::eco_removed_cells {}
 set ready_net [[$block findBTerm result_ready] getNet]
 while { 1 } {
-  set loads [lsearch -all -inline -not -exact [lmap iterm [$ready_net getITerms] {
-    expr { [$iterm isInputSignal] ? $iterm : "" } }] ""]
-  if { [llength $loads] != 1 } {
+  set buffer ""
+  foreach iterm [$ready_net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if { [$iterm isInputSignal] && ([string match HB* $master] || [string match BUF* $master]) } {
+      set buffer [$iterm getInst]
+      break
+    }
+  }
+  if { $buffer eq "" } {
     break
   }
-  set inst [[lindex $loads 0] getInst]
-  set master [[$inst getMaster] getName]
-  if { ![string match HB* $master] && ![string match BUF* $master] } {
-    break
-  }
+  set master [[$buffer getMaster] getName]
   set output_net ""
-  foreach iterm [$inst getITerms] {
+  foreach iterm [$buffer getITerms] {
     if { [$iterm isOutputSignal] } {
       set output_net [$iterm getNet]
     }
@@ -255,9 +258,9 @@ while { 1 } {
       $iterm connect $ready_net
     }
   }
-  lappend ::eco_removed_cells [$inst getName]
-  puts "Removed [$inst getName] $master from result_ready"
-  odb::dbInst_destroy $inst
+  lappend ::eco_removed_cells [$buffer getName]
+  puts "Removed [$buffer getName] $master from result_ready"
+  odb::dbInst_destroy $buffer
   odb::dbNet_destroy $output_net
 }
 if { [llength $::eco_removed_cells] == 0 } {
