@@ -226,28 +226,25 @@ foreach port $result_ports {
 }
 
 # Take the base's buffers off result_ready
-# The base put a port buffer at the old pin and hold buffers behind it (101
-# and 46 ps at SS in the first base's extracted timing). The new route is
-# far longer than the hold delay they gave, so every buffer between the pin
-# and the result slice's gates goes, and the repeater chain drives those
-# gates itself.
+# The base put a hold cell and a port buffer in series at the old pin (101
+# and 46 ps at SS in the base's extracted timing). The new route is far
+# longer than the hold delay they gave, so both go, and the repeater chain
+# drives the result slice's gates itself.
 set ::eco_removed_cells {}
 set ready_net [[$block findBTerm result_ready] getNet]
 while { 1 } {
-  set buffer ""
-  foreach iterm [$ready_net getITerms] {
-    set master [[[$iterm getInst] getMaster] getName]
-    if { [$iterm isInputSignal] && ([string match HB* $master] || [string match BUF* $master]) } {
-      set buffer [$iterm getInst]
-      break
-    }
-  }
-  if { $buffer eq "" } {
+  set loads [lsearch -all -inline -not -exact [lmap iterm [$ready_net getITerms] {
+    expr { [$iterm isInputSignal] ? $iterm : "" } }] ""]
+  if { [llength $loads] != 1 } {
     break
   }
-  set master [[$buffer getMaster] getName]
+  set inst [[lindex $loads 0] getInst]
+  set master [[$inst getMaster] getName]
+  if { ![string match HB* $master] && ![string match BUF* $master] } {
+    break
+  }
   set output_net ""
-  foreach iterm [$buffer getITerms] {
+  foreach iterm [$inst getITerms] {
     if { [$iterm isOutputSignal] } {
       set output_net [$iterm getNet]
     }
@@ -258,9 +255,9 @@ while { 1 } {
       $iterm connect $ready_net
     }
   }
-  lappend ::eco_removed_cells [$buffer getName]
-  puts "Removed [$buffer getName] $master from result_ready"
-  odb::dbInst_destroy $buffer
+  lappend ::eco_removed_cells [$inst getName]
+  puts "Removed [$inst getName] $master from result_ready"
+  odb::dbInst_destroy $inst
   odb::dbNet_destroy $output_net
 }
 if { [llength $::eco_removed_cells] == 0 } {
@@ -273,6 +270,8 @@ lappend ::eco_touched_nets [$ready_net getName]
 # mean, so these gates bind (eco/README.rst). Each gate on a path from
 # result_ready to a clock gate's enable becomes SLVT, an x1 gate becomes x2
 # where the library has one, and an inverter that drives enables becomes x4.
+# The search counts up to three gates and passes through hold cells, which
+# the base's repair may have put behind the port buffer.
 proc faster_master { master drives_gates } {
   set name [regsub {_ASAP7_75t_(L|R|SL)$} $master _ASAP7_75t_SL]
   if { $drives_gates && [regexp {^INVx[1-3]_} $name] } {
@@ -319,9 +318,12 @@ while { [llength $frontier] } {
     if { [[$inst getMaster] isSequential] || [llength $path] >= 3 } {
       continue
     }
+
+    # Look through the base's hold cells, which stay, to the gates behind them
+    set next [expr { [string match HB* $master] ? $path : [concat $path [list [$inst getName]]] }]
     foreach pin [$inst getITerms] {
       if { [$pin isOutputSignal] && [$pin getNet] ne "NULL" } {
-        lappend frontier [list [$pin getNet] [concat $path [list [$inst getName]]]]
+        lappend frontier [list [$pin getNet] $next]
       }
     }
   }
