@@ -214,3 +214,41 @@ figure, over its 210 port registers, is 28.1 ps at SS (limit 47.1 ps).
    * - Worst clock tree pin at SS (project check)
      - 60.3 ps
      - 86.5 ps, over the 85 ps limit
+
+ECO revision on the new base
+----------------------------
+
+First layout (``make eco-views`` with the edits of release 1.0.1, started
+from the new base's ``7_eco.odb``): the edits added 524 cells, resized 133,
+moved 3 and removed 1 (the port buffer ``input171``), and the route session
+reached 0 violations in 1,322 s. ``signoff run signoff/pnm_eco.toml
+--record`` gave SIGNOFF FAIL on slack alone (28 checks passed, 741 changed
+cells counted)::
+
+   Startpoint: result_ready (input port clocked by clk_core)
+   Endpoint: _141890__clone_1 (rising clock gating-check end-point clocked by clk_core)
+     1136.8 v eco_result_ready_4/Y (BUFx12f_ASAP7_75t_SL)
+     1184.9 v hold15691/Y (BUFx4_ASAP7_75t_SL)
+     1200.5 ^ _074847_/Y (AOI21x1_ASAP7_75t_L)
+     1231.5 ^ _074848_/Y (AO21x1_ASAP7_75t_L)
+     1261.9 v _074849_/Y (INVx2_ASAP7_75t_SL)
+     1281.9 v _141890__clone_1/ENA (ICGx4_ASAP7_75t_L)
+                      -89.4   slack (VIOLATED)
+
+The new base's hold repair had put a hold cell (``hold15691``, HB4 before
+the ECO's repair resized it) behind the port buffer. The edits take the
+buffers off ``result_ready`` only while the pin's net has one load, and
+search three gates deep for the gates in front of the slice's clock-gate
+enables, so the three gates behind the hold cell were neither sized up nor
+moved, and the clock gates are clocked about 143 ps ahead of the registers'
+mean.
+
+Second layout: the edits took every buffer off ``result_ready`` (the port
+buffer and the hold cells ``hold15691`` and ``hold16692``) and moved the
+three gates. The ECO's hold repair then stopped before routing::
+
+   [WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified
+   [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'eco_result_ready_4/Y'.
+
+Third layout: the hold cells stay, and the search passes through them
+without counting them (commit fbf16bb).
