@@ -243,3 +243,45 @@ clocks unless the stage says otherwise.
      - 0 router violations; 67 untouched nets re-wired inside the ECO's area
      - 87,640 cells (581 changed against the start)
      - ``round.rst``
+   * - mended 1
+     - the mended RTL from synthesis: repair after the tree stalled at
+       -51.7 ps on the FFT enable's 256 clock-gate clones; stopped
+     - -51.7 ps after the tree
+     - -14,983 ps
+     - not run
+     - not run
+     - not run
+     - 24,688 um2 at synthesis (79,659 cells)
+     - ``mends.rst``
+   * - mended 2
+     - the same with enable trees for the cloned gates: tree, repair,
+       global and detailed route, routed ECO (8 hold cells), fill, GDS,
+       views, timing reports, sign-off and the project's checks
+     - +11.8 ps, extracted
+     - 0
+     - +16.2 ps at SS, +3.2 ps at FF, both modes
+     - 0
+     - SIGNOFF PASS (28); 0 router violations; clock-tree check fails (one
+       tree pin 86.5 ps at SS)
+     - 12,524 um2 (87,951 cells)
+     - ``mends.rst``
+   * - mended ECO 1
+     - ECO revision on mended 2 with the release's edits; one route session,
+       fill, GDS, views, sign-off
+     - -89.4 ps, extracted
+     - -590.8 ps
+     - +16.2 ps at SS, +5.1 ps at FF
+     - 0
+     - SIGNOFF FAIL on slack alone (28 passed); 741 changed cells
+     - 12,611 um2
+     - ``mends.rst``
+   * - mended ECO 2
+     - every buffer taken off ``result_ready``; hold repair stopped on
+       RSZ-3009
+     - not reached
+     -
+     -
+     -
+     -
+     -
+     - ``mends.rst``
