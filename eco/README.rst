@@ -145,8 +145,11 @@ that, and the gates of the slice's enable (``AOI21x1``, ``AO21x1``,
 therefore:
 
 - takes the hold cell and the port buffer off, since the new route is far
-  longer than the hold delay they gave (input delay 0 at the minimum);
-- makes every gate between ``result_ready`` and a clock gate's enable SLVT,
+  longer than the hold delay they gave (input delay 0 at the minimum). It
+  takes buffers off only while the pin's net has a single load; a hold cell
+  on one branch behind the port buffer, as the mended RTL's base has, stays;
+- makes every gate between ``result_ready`` and a clock gate's enable SLVT
+  (up to three gates, looking through hold cells),
   an x1 gate x2 where the library has one, and the inverter that drives the
   enables ``INVx4``;
 - moves the gates of each enable to the centroid of the clock gates it
