@@ -285,3 +285,13 @@ clocks unless the stage says otherwise.
      -
      -
      - ``mends.rst``
+   * - mended ECO 3
+     - hold cells kept, the gate search passes through them; one route
+       session, fill, GDS, views, timing reports
+     - -76.2 ps, extracted (ECO stage)
+     -
+     - +16.2 ps at SS, +5.1 ps at FF
+     - 0
+     - 0 router violations; not judged
+     -
+     - ``mends.rst``

@@ -223,7 +223,9 @@ from the new base's ``7_eco.odb``): the edits added 524 cells, resized 133,
 moved 3 and removed 1 (the port buffer ``input171``), and the route session
 reached 0 violations in 1,322 s. ``signoff run signoff/pnm_eco.toml
 --record`` gave SIGNOFF FAIL on slack alone (28 checks passed, 741 changed
-cells counted)::
+cells counted): 11 endpoints from ``result_ready`` to the result slice's
+clock gates, and the ``result_valid`` output by 20.1 ps at SS. The worst
+path::
 
    Startpoint: result_ready (input port clocked by clk_core)
    Endpoint: _141890__clone_1 (rising clock gating-check end-point clocked by clk_core)
@@ -234,6 +236,9 @@ cells counted)::
      1261.9 v _074849_/Y (INVx2_ASAP7_75t_SL)
      1281.9 v _141890__clone_1/ENA (ICGx4_ASAP7_75t_L)
                       -89.4   slack (VIOLATED)
+
+The ``pnm_eco`` rows of ``runs/signoff.csv`` are this layout's, written by
+``--record``, and must be renewed once the revision passes.
 
 The new base's hold repair had put a hold cell (``hold15691``, HB4 before
 the ECO's repair resized it) behind the port buffer. The edits take the
@@ -251,4 +256,13 @@ three gates. The ECO's hold repair then stopped before routing::
    [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'eco_result_ready_4/Y'.
 
 Third layout: the hold cells stay, and the search passes through them
-without counting them (commit fbf16bb).
+without counting them (commit fbf16bb). The edits then sized up and moved
+the three gates behind ``hold15691`` to the centroid of the four clock
+gates they enable. The ECO's repair, on its estimate, brought
+``_141890__clone_1/ENA`` from -0.8 to +11.8 ps, and the route session
+reached 0 violations in 1,372 s, but the stage's extraction after routing
+gave -76.2 ps at SS on 12 endpoints (hold +16.2 ps at SS, +5.1 ps at FF).
+The revision was not judged by the sign-off. The gap between the repair's
+estimate and the routed result, and the slice's clock gates, which the new
+tree clocks about 143 ps ahead of the registers' mean (135 ps on the
+release base), are the next work.

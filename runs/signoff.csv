@@ -1,33 +1,33 @@
 name,figure,value
 pnm,bench_rxmer_cycles,2
 pnm,bench_spectrum_cycles,4096
-pnm,cell_area_um2,12485.8
-pnm,core_area_um2,48810.6
-pnm,die_area_um2,53196.3
+pnm,cell_area_um2,12524.4
+pnm,core_area_um2,48903.2
+pnm,die_area_um2,52971.5
 pnm,excepted_endpoints,0
 pnm,exceptions,4
-pnm,hold_slack_ns,0.005206
+pnm,hold_slack_ns,0.0032
 pnm,period_ns,0.941
-pnm,power_mw,120.627
-pnm,setup_slack_ns,0.002873
-pnm,synth_cells,79057
-pnm,timed_endpoints,55108
-pnm,wire_length_um,437782
+pnm,power_mw,120.625
+pnm,setup_slack_ns,0.011771
+pnm,synth_cells,79645
+pnm,timed_endpoints,55150
+pnm,wire_length_um,441121
 pnm_eco,bench_rxmer_cycles,2
 pnm_eco,bench_spectrum_cycles,4096
-pnm_eco,cell_area_um2,12572
-pnm_eco,core_area_um2,48810.6
-pnm_eco,die_area_um2,53196.3
-pnm_eco,eco_changed_cells,734
+pnm_eco,cell_area_um2,12610.8
+pnm_eco,core_area_um2,48903.2
+pnm_eco,die_area_um2,52971.5
+pnm_eco,eco_changed_cells,741
 pnm_eco,excepted_endpoints,0
 pnm_eco,exceptions,4
-pnm_eco,hold_slack_ns,0.005206
+pnm_eco,hold_slack_ns,0.005082
 pnm_eco,period_ns,0.941
-pnm_eco,power_mw,120.714
-pnm_eco,setup_slack_ns,0.002873
-pnm_eco,synth_cells,79057
-pnm_eco,timed_endpoints,55108
-pnm_eco,wire_length_um,483318
+pnm_eco,power_mw,120.712
+pnm_eco,setup_slack_ns,-0.089393
+pnm_eco,synth_cells,79645
+pnm_eco,timed_endpoints,55150
+pnm_eco,wire_length_um,486656
 pnm_round,bench_rxmer_cycles,2
 pnm_round,bench_spectrum_cycles,4096
 pnm_round,cell_area_um2,12502.3
