@@ -288,7 +288,7 @@ clocks unless the stage says otherwise.
    * - mended ECO 3
      - hold cells kept, the gate search passes through them; one route
        session, fill, GDS, views, timing reports
-     - -76.2 ps, extracted (ECO stage)
+     - -76.8 ps, extracted (timing report)
      -
      - +16.2 ps at SS, +5.1 ps at FF
      - 0

@@ -262,7 +262,10 @@ gates they enable. The ECO's repair, on its estimate, brought
 ``_141890__clone_1/ENA`` from -0.8 to +11.8 ps, and the route session
 reached 0 violations in 1,372 s, but the stage's extraction after routing
 gave -76.2 ps at SS on 12 endpoints (hold +16.2 ps at SS, +5.1 ps at FF).
-The revision was not judged by the sign-off. The gap between the repair's
+Its timing reports from the views (make eco-timing-reports) give -76.8 ps at
+SS, +44.9 ps at TT and +112.5 ps at FF, the worst endpoints the slice's
+clock-gate enables and ``result_last`` (-38.7 ps). The revision was not
+judged by the sign-off. The gap between the repair's
 estimate and the routed result, and the slice's clock gates, which the new
 tree clocks about 143 ps ahead of the registers' mean (135 ps on the
 release base), are the next work.
