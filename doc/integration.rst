@@ -399,10 +399,10 @@ the M9 straps.
 The specification gives the block a static drop of 3% per rail, measured from
 its own supply pins, for 4 mW in each 256x128 macro and 2 mW in every other
 macro. The drop of the chip grid above those pins adds to it and must fit in
-what the chip's budget leaves after the block's share. The release run's
-sign-off measured 1.65% (11.6 mV) on VDD and 1.55% (10.8 mV) on VSS in both
-revisions, worst at the FFT's stage 5 regfile, and 120.6 mW (``pnm``) and
-120.7 mW (``pnm_eco``) on the testbench's workload at TT. Count 1.65% per
+what the chip's budget leaves after the block's share. On the layout of the
+mended RTL the sign-off measured 1.64% (11.5 mV) on VDD and 1.80% (12.6 mV)
+on VSS, worst at the FFT's stage 5 regfile, and 120.6 mW (``pnm``) and
+120.7 mW (``pnm_eco``) on the testbench's workload at TT. Count 1.80% per
 rail as the block's share, or the full 3% if the chip allows for a later
 revision.
 
