@@ -226,56 +226,262 @@ foreach port $result_ports {
 }
 
 # Take the base's buffers off result_ready
-# The base put a hold cell and a port buffer in series at the old pin (101
-# and 46 ps at SS in the base's extracted timing). The new route is far
-# longer than the hold delay they gave, so both go, and the repeater chain
-# drives the result slice's gates itself.
+# The base put a port buffer at the old pin and hold cells behind it, on
+# the paths to the result slice's clock gates and registers (101 and 46 ps
+# at SS in the release base's extracted timing; in the mended RTL's base a
+# hold cell on one branch of the port buffer's net). The new route is far
+# longer than the hold delay they gave (input delay 0 at the minimum), so
+# every buffer and hold cell that result_ready reaches through buffers
+# alone goes, and the repeater chain drives the gates behind them itself.
+proc output_net { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+proc is_buffer { inst } {
+  set master [[$inst getMaster] getName]
+  return [expr { [string match HB* $master] || [string match BUF* $master] }]
+}
+proc input_loads { net } {
+  return [lsearch -all -inline -not -exact [lmap iterm [$net getITerms] {
+    expr { [$iterm isInputSignal] ? $iterm : "" } }] ""]
+}
 set ::eco_removed_cells {}
 set ready_net [[$block findBTerm result_ready] getNet]
 while { 1 } {
-  set loads [lsearch -all -inline -not -exact [lmap iterm [$ready_net getITerms] {
-    expr { [$iterm isInputSignal] ? $iterm : "" } }] ""]
-  if { [llength $loads] != 1 } {
+  set buffers [lsearch -all -inline -not -exact [lmap iterm [input_loads $ready_net] {
+    expr { [is_buffer [$iterm getInst]] ? [$iterm getInst] : "" } }] ""]
+  if { [llength $buffers] == 0 } {
     break
   }
-  set inst [[lindex $loads 0] getInst]
-  set master [[$inst getMaster] getName]
-  if { ![string match HB* $master] && ![string match BUF* $master] } {
-    break
-  }
-  set output_net ""
-  foreach iterm [$inst getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set output_net [$iterm getNet]
-    }
-  }
-  foreach iterm [$output_net getITerms] {
-    if { [$iterm isInputSignal] } {
+  foreach inst $buffers {
+    set master [[$inst getMaster] getName]
+    set buffered [output_net $inst]
+    foreach iterm [input_loads $buffered] {
       $iterm disconnect
       $iterm connect $ready_net
     }
+    lappend ::eco_removed_cells [$inst getName]
+    puts "Removed [$inst getName] $master from result_ready"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $buffered
   }
-  lappend ::eco_removed_cells [$inst getName]
-  puts "Removed [$inst getName] $master from result_ready"
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output_net
 }
 if { [llength $::eco_removed_cells] == 0 } {
   utl::error FLW 134 "No buffer at the result_ready pin to take off"
 }
 lappend ::eco_touched_nets [$ready_net getName]
 
-# Size up the gates between result_ready and the slice's clock gates
-# The slice's clock gates are clocked about 135 ps before the registers'
-# mean, so these gates bind (eco/README.rst). Each gate on a path from
-# result_ready to a clock gate's enable becomes SLVT, an x1 gate becomes x2
-# where the library has one, and an inverter that drives enables becomes x4.
-# The search counts up to three gates and passes through hold cells, which
-# the base's repair may have put behind the port buffer.
-proc faster_master { master drives_gates } {
+# Find the cones of the slice's clock-gate enables
+# The slice's clock gates are clocked about 140 ps before the registers'
+# mean, so the gates from result_ready to their enables bind
+# (eco/README.rst). The search follows result_ready through up to four
+# gates, buffers not counted, to the ENA pins of clock gates. A cone gate is
+# one on such a path; cone[gate] lists the enable pins it reaches.
+set max_depth 4
+set reach [dict create]
+set depth [dict create]
+set frontier [list [list $ready_net 0]]
+set visited [dict create]
+set order {}
+while { [llength $frontier] } {
+  set frontier [lassign $frontier item]
+  lassign $item net level
+  foreach iterm [input_loads $net] {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if { [string match ICG* $master] || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set next [expr { [is_buffer $inst] ? $level : $level + 1 }]
+    if { $next > $max_depth || [dict exists $visited $name] } {
+      continue
+    }
+    dict set visited $name 1
+    lappend order $name
+    set out [output_net $inst]
+    if { $out ne "NULL" } {
+      lappend frontier [list $out $next]
+    }
+  }
+}
+
+# A gate reaches the enables that its output net carries, and those that
+# the visited gates on that net reach. Taken in reverse visiting order and
+# repeated until nothing changes, so that reconvergent paths settle too.
+proc enable_pins { net } {
+  set pins {}
+  foreach iterm [input_loads $net] {
+    if { [string match ICG* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "ENA" } {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+set cone [dict create]
+set changed 1
+while { $changed } {
+  set changed 0
+  foreach name [lreverse $order] {
+    set out [output_net [$block findInst $name]]
+    if { $out eq "NULL" } {
+      continue
+    }
+    set pins [lmap iterm [enable_pins $out] { string cat [[$iterm getInst] getName] }]
+    foreach iterm [input_loads $out] {
+      set load [[$iterm getInst] getName]
+      if { [dict exists $cone $load] } {
+        lappend pins {*}[dict get $cone $load]
+      }
+    }
+    set pins [lsort -unique $pins]
+    if { [llength $pins] && (![dict exists $cone $name] || [dict get $cone $name] ne $pins) } {
+      dict set cone $name $pins
+      set changed 1
+    }
+  }
+}
+if { [dict size $cone] == 0 } {
+  utl::error FLW 136 "No gate between result_ready and a clock gate's enable"
+}
+puts "Enable cones of result_ready: [dict size $cone] gates to [llength [lsort -unique [concat {*}[dict values $cone]]]] clock gates"
+
+# Take the buffers out of the cones
+# In the base a two-buffer chain carries one cone's last gate to five clock
+# gates (about 53 ps at SS in the third routed round). The cone's last gate
+# drives them itself, sized for them below.
+foreach name [dict keys $cone] {
+  set inst [$block findInst $name]
+  if { ![is_buffer $inst] } {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  set input ""
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      set input [$iterm getNet]
+    }
+  }
+  set buffered [output_net $inst]
+  foreach iterm [input_loads $buffered] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  lappend ::eco_removed_cells $name
+  lappend ::eco_touched_nets [$input getName]
+  puts "Removed $name $master from an enable cone"
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $buffered
+  dict unset cone $name
+  set order [lsearch -all -inline -not -exact $order $name]
+}
+
+# Clone the cone gates that also drive other logic
+# A cone gate whose output also feeds gates outside the cones (the
+# registers' next-state logic beside the old pin) gets a clone that serves
+# the cones alone, and the original keeps the other loads where it stands.
+# The clone reads the clones of the cone gates in front of it. Its output
+# takes the enable pins and the cone gates that need no clone.
+proc side_loads { net cone } {
+  set side {}
+  foreach iterm [input_loads $net] {
+    set inst [$iterm getInst]
+    set is_enable [expr { [string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "ENA" }]
+    if { !$is_enable && ![dict exists $cone [$inst getName]] } {
+      lappend side $iterm
+    }
+  }
+  return $side
+}
+set needs_clone [dict create]
+foreach name [dict keys $cone] {
+  if { [llength [side_loads [output_net [$block findInst $name]] $cone]] } {
+    dict set needs_clone $name 1
+  }
+}
+
+# A cone gate that feeds a gate that keeps its place for other logic
+# serves that logic too, and needs a clone as well.
+set changed 1
+while { $changed } {
+  set changed 0
+  foreach name [dict keys $cone] {
+    if { [dict exists $needs_clone $name] } {
+      continue
+    }
+    foreach iterm [input_loads [output_net [$block findInst $name]]] {
+      if { [dict exists $needs_clone [[$iterm getInst] getName]] } {
+        dict set needs_clone $name 1
+        set changed 1
+        break
+      }
+    }
+  }
+}
+set clone_of [dict create]
+set ::eco_cloned_cells {}
+foreach name $order {
+  if { ![dict exists $needs_clone $name] } {
+    continue
+  }
+  set inst [$block findInst $name]
+  set clone_name ${name}_eco_enable
+  set clone [odb::dbInst_create $block [$inst getMaster] $clone_name]
+  $clone setLocation {*}[$inst getLocation]
+  $clone setOrient [$inst getOrient]
+  $clone setPlacementStatus PLACED
+  set out [output_net $inst]
+  set clone_net [odb::dbNet_create $block ${clone_name}_net]
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    set pin [$clone findITerm [[$iterm getMTerm] getName]]
+    if { [$iterm isOutputSignal] } {
+      $pin connect $clone_net
+      continue
+    }
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if { $driver ne "NULL" && [dict exists $clone_of [[$driver getInst] getName]] } {
+      set net [$block findNet [dict get $clone_of [[$driver getInst] getName]]_net]
+    }
+    $pin connect $net
+    lappend ::eco_touched_nets [$net getName]
+  }
+  foreach iterm [input_loads $out] {
+    set load [[$iterm getInst] getName]
+    set is_enable [expr { [string match ICG* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "ENA" }]
+    if { $is_enable || ([dict exists $cone $load] && ![dict exists $needs_clone $load]) } {
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+  }
+  dict set clone_of $name $clone_name
+  dict set cone $clone_name [dict get $cone $name]
+  lappend ::eco_cloned_cells $clone_name
+  lappend ::eco_added_cells $clone_name
+  lappend ::eco_touched_nets [$out getName] [$clone_net getName]
+  puts "Cloned $name [[$inst getMaster] getName] as $clone_name for [llength [dict get $cone $name]] clock-gate enables"
+}
+
+# The gates that serve the enables alone: the clones and the cone gates
+# that needed none
+set enable_gates [lsearch -all -inline -not -exact [lmap name [dict keys $cone] {
+  expr { [dict exists $needs_clone $name] ? "" : $name } }] ""]
+
+# Size up the enable gates
+# Each becomes SLVT, an x1 gate becomes x2 where the library has one, and
+# a gate that drives enables is sized for them: an inverter to x4 for up to
+# four clock gates and x6 for more.
+proc faster_master { master enables } {
   set name [regsub {_ASAP7_75t_(L|R|SL)$} $master _ASAP7_75t_SL]
-  if { $drives_gates && [regexp {^INVx[1-3]_} $name] } {
-    set name [regsub {^INVx[1-3]_} $name INVx4_]
+  if { $enables > 0 && [regexp {^INVx[1-5]_} $name] } {
+    set name [regsub {^INVx[1-5]_} $name [expr { $enables > 4 ? "INVx6_" : "INVx4_" }]]
   } elseif { [regexp {^([A-Z0-9]+)x1_} $name match function] } {
     set bigger [regsub {x1_} $name x2_]
     if { [[ord::get_db] findMaster $bigger] ne "NULL" } {
@@ -287,97 +493,101 @@ proc faster_master { master drives_gates } {
   }
   return $name
 }
-set enable_gates [dict create]
-set enable_paths [dict create]
-set enabled_gates [dict create]
-set frontier [list [list $ready_net {}]]
-while { [llength $frontier] } {
-  set frontier [lassign $frontier item]
-  lassign $item net path
-  foreach iterm [$net getITerms] {
-    if { ![$iterm isInputSignal] } {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if { [string match ICG* $master] } {
-      if { [[$iterm getMTerm] getName] eq "ENA" } {
-        foreach gate $path {
-          if { ![dict exists $enable_gates $gate] } {
-            dict set enable_gates $gate 1
-          }
-        }
-        if { [llength $path] } {
-          dict set enable_gates [lindex $path end] 2
-          dict lappend enable_paths [lindex $path end] {*}$path
-          dict lappend enabled_gates [lindex $path end] $inst
-        }
-      }
-      continue
-    }
-    if { [[$inst getMaster] isSequential] || [llength $path] >= 3 } {
-      continue
-    }
-
-    # Look through the base's hold cells, which stay, to the gates behind them
-    set next [expr { [string match HB* $master] ? $path : [concat $path [list [$inst getName]]] }]
-    foreach pin [$inst getITerms] {
-      if { [$pin isOutputSignal] && [$pin getNet] ne "NULL" } {
-        lappend frontier [list [$pin getNet] $next]
-      }
-    }
-  }
-}
-dict for {name role} $enable_gates {
+foreach name $enable_gates {
   set inst [$block findInst $name]
   set master [[$inst getMaster] getName]
-  set faster [faster_master $master [expr { $role == 2 }]]
+  set faster [faster_master $master [llength [enable_pins [output_net $inst]]]]
   if { $faster ne $master } {
-    resize_cell $inst $faster
+    if { $name in $::eco_cloned_cells } {
+      $inst swapMaster [[ord::get_db] findMaster $faster]
+      puts "Sized clone $name as $faster"
+    } else {
+      resize_cell $inst $faster
+    }
   }
 }
 
-# Move each enable's gates to the clock gates they enable
+# Move the enable gates to the clock gates they enable
 # In the base they stand beside the old pin, up to 60 um from the clock
-# gates, and the inverter's wire to them took 23 ps at SS in the first
-# routed round. At the clock gates' centroid the wire is shorter, and
-# result_ready's chain comes from the south, nearer to them too.
+# gates. Each moves to the centroid of the clock gates that it reaches.
 set ::eco_moved_cells {}
-dict for {driver path} $enable_paths {
-  set clock_gates [lsort -unique [dict get $enabled_gates $driver]]
-  lassign [centroid [lmap gate $clock_gates { box_centre [$gate getBBox] }]] x y
-  foreach name [lsort -unique $path] {
-    if { $name in $::eco_moved_cells } {
-      continue
-    }
-    set inst [$block findInst $name]
-    $inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+foreach name $enable_gates {
+  set inst [$block findInst $name]
+  lassign [centroid [lmap gate [dict get $cone $name] { box_centre [[$block findInst $gate] getBBox] }]] x y
+  $inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+  if { $name ni $::eco_cloned_cells } {
     lappend ::eco_moved_cells $name
-    foreach iterm [$inst getITerms] {
-      if { [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL" } {
-        lappend ::eco_touched_nets [[$iterm getNet] getName]
-      }
-    }
-    puts [format "Moved %s to (%.3f, %.3f), the centroid of the %d clock gates that %s enables" \
-      $name $x $y [llength $clock_gates] $driver]
   }
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL" } {
+      lappend ::eco_touched_nets [[$iterm getNet] getName]
+    }
+  }
+  puts [format "Moved %s to (%.3f, %.3f), the centroid of the %d clock gates it enables" \
+    $name $x $y [llength [dict get $cone $name]]]
 }
 
 # Rebuffer result_ready from its pin to the slice
 # The first repeater stands in the lane above the pin and becomes the port
-# buffer; the last drives the slice's gates.
-set loads [lsearch -all -inline -not -exact [lmap iterm [$ready_net getITerms] {
-  expr { [$iterm isInputSignal] ? $iterm : "" } }] ""]
-set end [centroid [lmap iterm $loads { box_centre [[$iterm getInst] getBBox] }]]
-set start [list [pin_x result_ready] $lane_y]
-lassign [lane_points $start $end $lane_y {1.0}] length
+# buffer. The chain runs to the centroid of the enable gates that
+# result_ready drives, and its last repeater drives every load of the
+# pin's net.
+set loads [input_loads $ready_net]
+set critical [lsearch -all -inline -not -exact [lmap iterm $loads {
+  expr { [[$iterm getInst] getName] in $enable_gates ? $iterm : "" } }] ""]
+if { [llength $critical] == 0 } {
+  utl::error FLW 137 "result_ready drives no enable gate"
+}
+set end [centroid [lmap iterm $critical { box_centre [[$iterm getInst] getBBox] }]]
+# The chain runs in the middle row of the first gap of over 1 um between
+# M6 straps above the lane, and not in the lane: the lane lies under the lowest pair, so a
+# repeater's pin there had no M6 track above it, and in the third routed
+# round the router took three of the chain's four nets along M4 despite
+# their M6 guides (runs/mends.rst).
+set m6_straps {}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] } {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if { [$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M6" && [$box getDX] > [$core dx] / 2 } {
+        lappend m6_straps [list [$box yMin] [$box yMax]]
+      }
+    }
+  }
+}
+set m6_straps [lsort -integer -index 0 [lsort -unique $m6_straps]]
+set gap_low ""
+set gap_high ""
+foreach strap $m6_straps {
+  lassign $strap y_min y_max
+  if { $gap_low ne "" && $y_min - $gap_low > $dbu } {
+    set gap_high $y_min
+    break
+  }
+  if { $y_max >= [$lane yMin] } {
+    set gap_low [expr { $gap_low eq "" ? $y_max : max($gap_low, $y_max) }]
+  }
+}
+if { $gap_high eq "" } {
+  utl::error FLW 141 "No gap between M6 straps above the buffer lane"
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set ready_row [expr { [$core yMin] + (($gap_low + $gap_high) / 2 - [$core yMin]) / $row_height * $row_height }]
+set ready_y [microns [expr { $ready_row + $row_height / 2 }]]
+puts [format "result_ready's chain at y %.3f um, between M6 straps at %.3f and %.3f um" \
+  $ready_y [microns $gap_low] [microns $gap_high]]
+set start [list [pin_x result_ready] $ready_y]
+lassign [lane_points $start $end $ready_y {1.0}] length
 set count [repeater_count $length $ready_spacing]
 set fractions {}
 for { set index 0 } { $index < $count } { incr index } {
   lappend fractions [expr { double($index) / $count }]
 }
-lassign [lane_points $start $end $lane_y $fractions] length points
-puts [format "Net result_ready: %.1f um to %d loads, %d repeaters" $length [llength $loads] $count]
+lassign [lane_points $start $end $ready_y $fractions] length points
+puts [format "Net result_ready: %.1f um to %d loads, %d on enable paths, %d repeaters" \
+  $length [llength $loads] [llength $critical] $count]
 set index 0
 foreach point $points {
   incr index
@@ -397,17 +607,203 @@ set ::eco_upper_layer_nets [lmap index [lsearch -all $::eco_added_cells eco_resu
 set ::eco_upper_layer_map {M2 M6 M3 M7 M4 M6 M5 M7}
 set ::eco_upper_layer_widen 2.7
 
-# Keep the repeaters as planned
-# The ECO stage's repair times the new nets without wires until the layout
-# is extracted again, so it would see the repeaters as bare delay and take
-# them out.
-foreach name [lsort -unique [concat $::eco_added_cells $::eco_resized_cells $::eco_moved_cells]] {
-  [$block findInst $name] setDoNotTouch 1
+# Keep the repeaters and result_ready's chain as planned
+# The repair estimates every wire with the platform's wire RC, about 1.6
+# times M4's resistance, while the chain's guides name M6 and M7: on that
+# estimate the chain took 175 ps from the pin to its last repeater, where
+# the routed chain of the third round took 139 ps on M4 (runs/mends.rst),
+# and the repair put buffers on it that routing would not need. The
+# repeaters and the chain's nets are therefore dont_touch, and the stage
+# frees them after legalization. The other enable gates and every other
+# new net, the outputs' chains among them, are the repair's to size and
+# buffer.
+set ::eco_kept_nets [list [[[$block findBTerm result_ready] getNet] getName]]
+foreach name $::eco_added_cells {
+  if { [string match eco_result_* $name] } {
+    [$block findInst $name] setDoNotTouch 1
+  }
+  if { [string match eco_result_ready_* $name] } {
+    lappend ::eco_kept_nets ${name}_net
+  }
+}
+# The gates on the chain's last net are kept too, since the repair may not
+# reconnect a pin of a dont_touch net (ODB-0372).
+foreach name $::eco_kept_nets {
+  set net [$block findNet $name]
+  $net setDoNotTouch 1
+  foreach iterm [input_loads $net] {
+    [$iterm getInst] setDoNotTouch 1
+  }
 }
 
 # Report the edits
 set ::eco_touched_nets [lsort -unique $::eco_touched_nets]
-puts [format "ECO edits: %d cells added, %d resized, %d moved, %d removed, %d pins moved, %d nets touched" \
-  [llength $::eco_added_cells] [llength $::eco_resized_cells] [llength $::eco_moved_cells] \
-  [llength $::eco_removed_cells] \
+puts [format "ECO edits: %d cells added (%d clones), %d resized, %d moved, %d removed, %d pins moved, %d nets touched" \
+  [llength $::eco_added_cells] [llength $::eco_cloned_cells] [llength $::eco_resized_cells] \
+  [llength $::eco_moved_cells] [llength $::eco_removed_cells] \
   [llength $result_ports] [llength $::eco_touched_nets]]
+
+# Time the changed nets on estimated wires
+# The ECO stage reads the extracted parasitics before the edits. A net that
+# the edits changed would keep the old route's parasitics, and a new net
+# would have none: in the third routed round the repair saw the enable
+# path 88 ps faster than the routed layout did (runs/mends.rst). Every net
+# is therefore estimated from placement, which also makes the repair
+# estimate each net that it changes, and the extracted parasitics are read
+# again, at both corners, for every net that the edits left as it was.
+# Copy a SPEF without the sections of the given nets
+# A coupling capacitor of a kept net to a left-out net becomes a capacitor
+# to ground, as the timer takes it without coupling. Names are compared
+# without the SPEF's escapes. Returns the numbers of sections left out and
+# of capacitors grounded.
+proc spef_without { source target names } {
+  set drop [dict create]
+  foreach name $names {
+    dict set drop $name 1
+  }
+  set in [open $source]
+  set out [open $target w]
+  set in_map 0
+  set in_caps 0
+  set skipping 0
+  set dropped 0
+  set grounded 0
+  while { [gets $in line] >= 0 } {
+    if { $in_map } {
+      if { [regexp {^\*(\d+) (\S+)$} $line -> index name] } {
+        if { [dict exists $drop [regsub -all {\\(.)} $name {\1}]] } {
+          dict set drop "*$index" 1
+        }
+      } elseif { $line ne "" } {
+        set in_map 0
+      }
+    }
+    if { $line eq "*NAME_MAP" } {
+      set in_map 1
+    }
+    if { [string match {\*D_NET *} $line] } {
+      set skipping [dict exists $drop [regsub -all {\\(.)} [lindex [split $line] 1] {\1}]]
+      incr dropped $skipping
+    }
+    if { [string match {\**} $line] } {
+      set in_caps [expr { $line eq "*CAP" }]
+    } elseif { $in_caps && !$skipping && [llength [split $line]] == 4 } {
+      # A coupling capacitor names this net's node and the other net's,
+      # in either order
+      lassign [split $line] number first second value
+      set nets [lmap node [list $first $second] { regsub -all {\\(.)} [lindex [split $node :] 0] {\1} }]
+      if { [dict exists $drop [lindex $nets 0]] } {
+        set line "$number $second $value"
+        incr grounded
+      } elseif { [dict exists $drop [lindex $nets 1]] } {
+        set line "$number $first $value"
+        incr grounded
+      }
+    }
+    if { !$skipping } {
+      puts $out $line
+    }
+    if { $skipping && $line eq "*END" } {
+      set skipping 0
+    }
+  }
+  close $in
+  close $out
+  return [list $dropped $grounded]
+}
+
+# Append the sections of the given nets from one SPEF to another
+# The timer replaces a corner's parasitics at each read, so the estimated
+# nets join the extracted ones in one file. The estimate's units (FF, KOHM)
+# become the extracted file's (PF, OHM). Returns the number of sections.
+proc spef_append { source target names } {
+  set given [dict create]
+  foreach name $names {
+    dict set given $name 1
+  }
+  set in [open $source]
+  set header [read $in 4096]
+  if { ![regexp {\*C_UNIT 1 FF} $header] || ![regexp {\*R_UNIT 1 KOHM} $header] } {
+    utl::error FLW 139 "$source is not in FF and KOHM"
+  }
+  seek $in 0
+  set out [open $target a]
+  set copying 0
+  set section ""
+  set copied 0
+  while { [gets $in line] >= 0 } {
+    if { [string match {\*D_NET *} $line] } {
+      lassign [split $line] keyword net total
+      set copying [dict exists $given [regsub -all {\\(.)} $net {\1}]]
+      if { $copying } {
+        puts $out "\n*D_NET $net [expr { $total * 1e-3 }]"
+        incr copied
+      }
+      continue
+    }
+    if { !$copying } {
+      continue
+    }
+    if { [string match {\**} $line] } {
+      set section $line
+      puts $out $line
+      if { $line eq "*END" } {
+        set copying 0
+      }
+      continue
+    }
+    set fields [split $line]
+    if { $section eq "*CAP" && [llength $fields] == 3 } {
+      lset fields 2 [expr { [lindex $fields 2] * 1e-3 }]
+    } elseif { $section eq "*RES" && [llength $fields] == 4 } {
+      lset fields 3 [expr { [lindex $fields 3] * 1e3 }]
+    } elseif { $section eq "*CAP" || $section eq "*RES" } {
+      utl::error FLW 140 "Unread line in $source: $line"
+    }
+    puts $out [join $fields]
+  }
+  close $in
+  close $out
+  return $copied
+}
+set changed_nets [dict create]
+foreach name $::eco_touched_nets {
+  dict set changed_nets $name 1
+}
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  set name [$net getName]
+  if { ![dict exists $::nets_before $name] || [dict get $::nets_before $name] ne [lsort $pins] } {
+    dict set changed_nets $name 1
+  }
+}
+foreach name [dict keys $::nets_before] {
+  if { [$block findNet $name] eq "NULL" } {
+    dict set changed_nets $name 1
+  }
+}
+# With several corners the estimate writes a file for each, named by corner.
+estimate_parasitics -placement -spef_file $::env(FLOW_BUILD_DIR)/7_eco_placement.spef
+foreach corner {slow fast} {
+  set placement $::env(FLOW_BUILD_DIR)/7_eco_placement_$corner.spef
+  set merged $::env(FLOW_BUILD_DIR)/7_eco_merged_$corner.spef
+  if { ![file exists $placement] } {
+    utl::error FLW 138 "The placement estimate wrote no $placement"
+  }
+  lassign [spef_without $::env(FLOW_BUILD_DIR)/7_eco_before.spef $merged [dict keys $changed_nets]] \
+    dropped grounded
+  set estimated [spef_append $placement $merged [dict keys $changed_nets]]
+  file delete $placement
+  read_spef -corner $corner $merged
+}
+puts "Parasitics: $dropped changed nets left out of the extracted ones ($grounded coupling capacitors\
+  grounded), $estimated of [dict size $changed_nets] changed nets estimated from placement"

@@ -329,6 +329,9 @@ if { $::env(ECO_STEP) eq "repair" } {
   set dont_touch_before [lmap inst [$block getInsts] {
     expr { [$inst isDoNotTouch] ? [$inst getName] : [continue] }
   }]
+  set dont_touch_nets_before [lmap net [$block getNets] {
+    expr { [$net isDoNotTouch] ? [$net getName] : [continue] }
+  }]
   if { [info exists ::env(ECO_EDITS_TCL)] && $::env(ECO_EDITS_TCL) ne "" } {
     puts "Applying the edits in $::env(ECO_EDITS_TCL)"
     source $::env(ECO_EDITS_TCL)
@@ -336,15 +339,17 @@ if { $::env(ECO_STEP) eq "repair" } {
 
   # Repair on extracted parasitics
   # Nets that the repair changes lose their parasitics and are timed without
-  # wires until the layout is extracted again.
+  # wires until the layout is extracted again, unless the edits had every
+  # net estimated from placement first (eco/pnm_eco.tcl): the repair then
+  # estimates each net that it changes.
   repair_design -slew_margin 0 -cap_margin 0
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
     -repair_tns $::env(TNS_END_PERCENT) -verbose
 
   # Repair hold
   # Shift paths first, at their scan inputs, then the functional paths with
-  # the test controls held low. The extracted parasitics stay, so nothing is
-  # estimated. HB1 to HB4 are the hold cells that the platform bars.
+  # the test controls held low, on the same parasitics. HB1 to HB4 are the
+  # hold cells that the platform bars.
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
   repair_scan_hold $shift_sdc $::env(SDC_FILE) $::env(ECO_HOLD_MARGIN) 0
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
@@ -369,7 +374,7 @@ if { $::env(ECO_STEP) eq "repair" } {
   }
   check_placement -verbose
 
-  # Free the cells that the edits kept as planned
+  # Free the cells and nets that the edits kept as planned
   # global_connect skips a dont_touch instance (ODB-0383), which would leave
   # the new cells without supplies. Every instance's supply pins are then
   # checked.
@@ -380,7 +385,14 @@ if { $::env(ECO_STEP) eq "repair" } {
       incr freed
     }
   }
-  puts "Took dont_touch off $freed cells of the edits"
+  set freed_nets 0
+  foreach net [$block getNets] {
+    if { [$net isDoNotTouch] && [$net getName] ni $dont_touch_nets_before } {
+      $net setDoNotTouch 0
+      incr freed_nets
+    }
+  }
+  puts "Took dont_touch off $freed cells and $freed_nets nets of the edits"
   global_connect
   set unsupplied {}
   foreach inst [$block getInsts] {
