@@ -72,17 +72,27 @@ Each of the 130 outputs then gets a chain of repeaters from its port
 buffer, which stays beside its register at the east end, down to the buffer
 lane that the floorplan keeps along the south edge and along it to the pin.
 ``result_ready`` gets a chain from its pin to the result slice, whose last
-repeater drives the slice's gates. The hold cell and the port buffer that
-the base put on it at the old pin are taken off, and the gates on its way
-to the slice's clock gates are sized up (Repeater plan).
+repeater drives the slice's gates. Every buffer and hold cell that the base
+put on it behind the old pin is taken off, and the gates on its way to the
+slice's clock gates are cloned, sized up and moved (Repeater plan).
 
 The script lists every net it changed in ``eco_touched_nets``, so that the
-ECO stage removes their wires, and prints every cell it adds or resizes.
-New cells stand at their planned points, and the ECO stage legalizes them.
-Every cell that the script adds or resizes is marked dont_touch. The
-stage's repair times the new nets without wires until the layout is
-extracted again, so it would otherwise take the repeaters out as bare
-delay.
+ECO stage removes their wires, and prints every cell it adds, clones,
+resizes, moves or removes. New cells stand at their planned points, and the
+ECO stage legalizes them.
+
+The ECO stage reads the extracted parasitics before the edits, so a new
+net would have none and a changed net would keep its old route's. At its
+end the script therefore estimates every net from placement and reads, for
+each corner, one SPEF that holds the extracted sections of the unchanged
+nets and the estimated sections of the changed ones (the timer replaces a
+corner's parasitics at each read). The repair then times the new nets with
+wires and estimates each net that it changes itself. The estimate uses the
+platform's wire RC (32 ohm/um), so it is pessimistic for a net routed on M4
+or above. The repeaters, ``result_ready``'s chain nets and the gates on the
+chain's last net are dont_touch, and the stage frees them after
+legalization; the other enable gates and the outputs' chains are the
+repair's.
 
 Repeater plan
 -------------
@@ -144,17 +154,31 @@ that, and the gates of the slice's enable (``AOI21x1``, ``AO21x1``,
 ``INVx2`` driving five clock gates 12 to 60 um apart) 119 ps. The revision
 therefore:
 
-- takes the hold cell and the port buffer off, since the new route is far
-  longer than the hold delay they gave (input delay 0 at the minimum). It
-  takes buffers off only while the pin's net has a single load; a hold cell
-  on one branch behind the port buffer, as the mended RTL's base has, stays;
-- makes every gate between ``result_ready`` and a clock gate's enable SLVT
-  (up to three gates, looking through hold cells),
-  an x1 gate x2 where the library has one, and the inverter that drives the
-  enables ``INVx4``;
-- moves the gates of each enable to the centroid of the clock gates it
-  enables, since in the base they stand beside the old pin, up to 60 um
-  from the clock gates;
+- takes off every buffer and hold cell that ``result_ready`` reaches
+  through buffers alone (the port buffer and the hold cells behind it),
+  since the new route is far longer than the hold delay they gave (input
+  delay 0 at the minimum), and the buffers inside the enable cones;
+- finds the cones of the slice's clock-gate enables: the gates on a path
+  from ``result_ready`` to a clock gate's ``ENA`` within four gates,
+  buffers not counted. A cone gate that also feeds other logic (the
+  registers' next-state logic beside the old pin), or a gate that stays in
+  place for such logic, gets a clone that serves the enables alone and
+  reads the clones in front of it; the original keeps its place and its
+  other loads. In the mended RTL's base the ``AOI21``, ``AO21`` and ``INV``
+  of one enable are cloned, and the ``OR4`` and ``INV`` of the other serve
+  the enables alone;
+- makes every enable gate SLVT, an x1 gate x2 where the library has one,
+  and an inverter that drives the enables ``INVx4`` for up to four clock
+  gates and ``INVx6`` for more;
+- moves each enable gate to the centroid of the clock gates it reaches,
+  since in the base they stand beside the old pin, up to 60 um from the
+  clock gates;
+- runs the chain in the middle row of the first gap of over 1 um between M6
+  straps above the lane (y 6.9 um on the mended RTL's base), not in the
+  lane, which lies under the lowest pair of M6 straps: there a repeater's
+  pin had no M6 track above it, and in the third layout on the mended base
+  the router took three of the chain's four nets along M4 despite their M6
+  guides;
 - routes the chain's four nets on M6 (horizontal) and M7 (vertical). The
   global router puts the lane's nets on M2, where the chain would take
   about 0.60 ps/um. The ECO stage moves the chain's guides up after global

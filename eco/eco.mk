@@ -32,6 +32,9 @@ $(eval $(call eco_stamp,start,$(ECO_BASE)))
 $(eval $(call eco_stamp,route,$(ECO_ROUTE_DIR)/7_route.odb $(ECO_SDC) $(ECO_SETTINGS) $(ECO_EDITS) \
   $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/scan_reorder.tcl $(FLOW_SCRIPTS)/tree_report.tcl, \
   ROUTE_CORES ECO_HOLD_MARGIN ECO_ROUTE_END_ITER ECO_REWIRE_MARGIN))
+$(eval $(call eco_stamp,timing,$(ECO_ROUTE_DIR)/7_eco.odb $(ECO_SDC) $(ECO_SETTINGS) $(FLOW_SCRIPTS)/eco.tcl \
+  $(CURDIR)/eco/round_guides.tcl $(FLOW_SCRIPTS)/scan_reorder.tcl $(FLOW_SCRIPTS)/tree_report.tcl, \
+  ROUTE_CORES ECO_HOLD_MARGIN ECO_ROUTE_END_ITER ECO_REWIRE_MARGIN))
 $(eval $(call eco_stamp,final,$(ECO_DIR)/7_route.odb $(ECO_SDC) $(ECO_SETTINGS) $(FLOW_SCRIPTS)/final.tcl, \
   ROUTE_CORES FINAL_FILL_CELLS))
 $(eval $(call eco_stamp,views,$(ECO_DIR)/8_final.odb $(ECO_SDC) $(ECO_SETTINGS) $(FLOW_SCRIPTS)/views.tcl, \
@@ -58,7 +61,7 @@ $(ECO_ROUTE_DIR)/7_route.odb: $(ECO_STAMPS)/start.sha
 # Pins, repeaters and repair on the routed base
 eco-route: $(ECO_DIR)/7_route.odb
 # The flow's ECO stage in its three kinds of session, as make eco runs it
-$(ECO_DIR)/7_route.odb: $(ECO_STAMPS)/route.sha
+$(ECO_ROUTE_DIR)/7_eco.odb: $(ECO_STAMPS)/route.sha
 	rm -f $(ECO_ROUTE_DIR)/7_eco.odb $(ECO_ROUTE_DIR)/7_eco_partial.odb
 	$(call eco_orfs,$(ECO_ROUTE_DIR)) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=7_eco_extract \
 	  ECO_STEP=extract NUM_CORES=4
@@ -69,7 +72,33 @@ $(ECO_DIR)/7_route.odb: $(ECO_STAMPS)/route.sha
 	    RUN_LOG_NAME_STEM=7_eco_route_$$session ECO_STEP=route NUM_CORES=4 \
 	    ROUTE_CORES=$(ROUTE_CORES) || exit 1; \
 	done
-	cp $(ECO_ROUTE_DIR)/7_eco.odb $@
+	test -f $@
+
+# Timing round on the extracted layout of the edits
+# The edits' repair times the new nets on estimated wires, at the platform's
+# wire RC, and the outputs' chains ran on M2 at about 1.4 times that
+# resistance: after routing, result_valid and result_data[12] were 22.1 and
+# 5.5 ps short at SS (runs/mends.rst). A second session of the same stage,
+# without edits, repairs on extracted parasitics, after a whole global route
+# has given every net its guides again (eco/round_guides.tcl, as for the
+# rounded revisions).
+ECO_TIMING_DIR = $(ECO_DIR)/timing
+$(ECO_DIR)/7_route.odb: $(ECO_STAMPS)/timing.sha
+	mkdir -p $(ECO_TIMING_DIR)
+	rm -f $(ECO_TIMING_DIR)/7_eco.odb $(ECO_TIMING_DIR)/7_eco_partial.odb
+	cp $(ECO_ROUTE_DIR)/7_eco.odb $(ECO_TIMING_DIR)/7_route.odb
+	$(call eco_orfs,$(ECO_TIMING_DIR)) run RUN_SCRIPT=$(CURDIR)/eco/round_guides.tcl RUN_LOG_NAME_STEM=7_eco_guides \
+	  NUM_CORES=$(ROUTE_CORES)
+	$(call eco_orfs,$(ECO_TIMING_DIR)) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=7_eco_extract \
+	  ECO_STEP=extract NUM_CORES=4
+	$(call eco_orfs,$(ECO_TIMING_DIR)) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=7_eco_repair \
+	  ECO_STEP=repair NUM_CORES=4 ECO_EDITS_TCL=
+	for session in $(ECO_ROUTE_SESSIONS); do \
+	  test -f $(ECO_TIMING_DIR)/7_eco.odb || $(call eco_orfs,$(ECO_TIMING_DIR)) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl \
+	    RUN_LOG_NAME_STEM=7_eco_route_$$session ECO_STEP=route NUM_CORES=4 \
+	    ROUTE_CORES=$(ROUTE_CORES) || exit 1; \
+	done
+	cp $(ECO_TIMING_DIR)/7_eco.odb $@
 
 # Fill, final database and GDS
 # The GDS is streamed through a hard link to the DEF, as for the base.
