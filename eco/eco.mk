@@ -5,6 +5,10 @@ ECO_ROUTE_DIR = $(ECO_DIR)/route
 ECO_STAMPS = $(ECO_DIR)/stamps
 ECO_VIEWS_DIR = $(ECO_DIR)/views
 ECO_EDITS = $(CURDIR)/eco/pnm_eco.tcl
+ECO_TIMING_EDITS = $(CURDIR)/eco/pnm_eco_timing.tcl
+# Result outputs below this slack at SS (ps) after the edits are mended in
+# the timing round (eco/pnm_eco_timing.tcl)
+ECO_OUTPUT_MARGIN = 15
 ECO_SDC = $(ECO_DIR)/pnm_func.sdc $(ECO_DIR)/pnm_shift.sdc
 ECO_SETTINGS = $(BACKEND_SETTINGS) $(CURDIR)/eco/eco.mk
 
@@ -33,8 +37,8 @@ $(eval $(call eco_stamp,route,$(ECO_ROUTE_DIR)/7_route.odb $(ECO_SDC) $(ECO_SETT
   $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/scan_reorder.tcl $(FLOW_SCRIPTS)/tree_report.tcl, \
   ROUTE_CORES ECO_HOLD_MARGIN ECO_ROUTE_END_ITER ECO_REWIRE_MARGIN))
 $(eval $(call eco_stamp,timing,$(ECO_ROUTE_DIR)/7_eco.odb $(ECO_SDC) $(ECO_SETTINGS) $(FLOW_SCRIPTS)/eco.tcl \
-  $(CURDIR)/eco/round_guides.tcl $(FLOW_SCRIPTS)/scan_reorder.tcl $(FLOW_SCRIPTS)/tree_report.tcl, \
-  ROUTE_CORES ECO_HOLD_MARGIN ECO_ROUTE_END_ITER ECO_REWIRE_MARGIN))
+  $(ECO_TIMING_EDITS) $(CURDIR)/eco/round_guides.tcl $(FLOW_SCRIPTS)/scan_reorder.tcl $(FLOW_SCRIPTS)/tree_report.tcl, \
+  ROUTE_CORES ECO_HOLD_MARGIN ECO_ROUTE_END_ITER ECO_REWIRE_MARGIN ECO_OUTPUT_MARGIN))
 $(eval $(call eco_stamp,final,$(ECO_DIR)/7_route.odb $(ECO_SDC) $(ECO_SETTINGS) $(FLOW_SCRIPTS)/final.tcl, \
   ROUTE_CORES FINAL_FILL_CELLS))
 $(eval $(call eco_stamp,views,$(ECO_DIR)/8_final.odb $(ECO_SDC) $(ECO_SETTINGS) $(FLOW_SCRIPTS)/views.tcl, \
@@ -78,10 +82,11 @@ $(ECO_ROUTE_DIR)/7_eco.odb: $(ECO_STAMPS)/route.sha
 # The edits' repair times the new nets on estimated wires, at the platform's
 # wire RC, and the outputs' chains ran on M2 at about 1.4 times that
 # resistance: after routing, result_valid and result_data[12] were 22.1 and
-# 5.5 ps short at SS (runs/mends.rst). A second session of the same stage,
-# without edits, repairs on extracted parasitics, after a whole global route
-# has given every net its guides again (eco/round_guides.tcl, as for the
-# rounded revisions).
+# 5.5 ps short at SS (runs/mends.rst). A second round of the same stage
+# mends the outputs below ECO_OUTPUT_MARGIN with eco/pnm_eco_timing.tcl and
+# repairs the rest on extracted parasitics, after a whole global route has
+# given every net its guides again (eco/round_guides.tcl, as for the rounded
+# revisions).
 ECO_TIMING_DIR = $(ECO_DIR)/timing
 $(ECO_DIR)/7_route.odb: $(ECO_STAMPS)/timing.sha
 	mkdir -p $(ECO_TIMING_DIR)
@@ -92,7 +97,7 @@ $(ECO_DIR)/7_route.odb: $(ECO_STAMPS)/timing.sha
 	$(call eco_orfs,$(ECO_TIMING_DIR)) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=7_eco_extract \
 	  ECO_STEP=extract NUM_CORES=4
 	$(call eco_orfs,$(ECO_TIMING_DIR)) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=7_eco_repair \
-	  ECO_STEP=repair NUM_CORES=4 ECO_EDITS_TCL=
+	  ECO_STEP=repair NUM_CORES=4 ECO_EDITS_TCL=$(ECO_TIMING_EDITS) ECO_OUTPUT_MARGIN=$(ECO_OUTPUT_MARGIN)
 	for session in $(ECO_ROUTE_SESSIONS); do \
 	  test -f $(ECO_TIMING_DIR)/7_eco.odb || $(call eco_orfs,$(ECO_TIMING_DIR)) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl \
 	    RUN_LOG_NAME_STEM=7_eco_route_$$session ECO_STEP=route NUM_CORES=4 \
