@@ -215,6 +215,38 @@ figure, over its 210 port registers, is 28.1 ps at SS (limit 47.1 ps).
      - 60.3 ps
      - 86.5 ps, over the 85 ps limit
 
+Second layout of the base
+-------------------------
+
+The clock tree stage's second centring pass (commit 26d46fb) changed only
+that stage, so ``make views`` (flow of commit 8de6056) reused synthesis,
+floorplan and placement by their content stamps and ran again from the
+clock tree on. On estimated wires the tree stage ended with 7 tree pins
+over 85 ps (worst 105.1 ps at ``sram_clock_buffer_9/A``; 13 pins and
+119.6 ps in the first layout). The repair after the tree ended at +0.1 ps.
+Detailed routing took 1 h 24 min at 8 threads (peak 33.5 GB) and ended with
+0 violations (19,335, 1,973, 973, 25, 4, 4 and 0 after its passes). On the
+extracted layout the routed ECO found setup +11.0 ps at SS and one hold miss
+of -0.5 ps at FF, added 12 hold cells (7 ``HB1``, 5 ``HB4``) on 23 nets, and
+its one route session reached 0 violations in 1,316 s; its extraction after
+routing gave setup +11.8 ps at SS and +266.3 ps at FF, hold +16.2 ps at SS
+and +3.2 ps at FF.
+
+``checks/final_checks.sh base`` passed every check: the four-state reset
+check, 48 random-start runs, the SLVT share (9.67% of 87,904 cells), the
+scan shift through all 8 chains and the clock-tree check in all six corner
+and mode runs. The worst tree pin is now 68.7 ps at SS
+(``clkbuf_leaf_106_clk_core_regs/A``), none over 85 ps. The same check
+reports the 197 port registers of ``clk_core`` within 34.3 ps of their
+mean at SS (target 30 ps; the check reports it and does not fail on it).
+
+``signoff run signoff/pnm.toml --record`` gave SIGNOFF PASS, 28 checks
+passed, and wrote its figures to ``runs/signoff.csv``: setup +11.0 ps at
+SS, +196.5 ps at TT, +270.0 ps at FF (shift mode +2,498.8 ps at SS); hold
++19.0, +11.7 and +5.3 ps; port skew 31.1 ps at SS (limit 47.1 ps, 210 port
+registers); IR drop 1.64% (VDD) and 1.80% (VSS); 120.6 mW at TT; 72,183
+DRC markers, all in stock classes; 87,904 placed cells, 55.9% utilization.
+
 ECO revision on the new base
 ----------------------------
 

@@ -1,18 +1,18 @@
 name,figure,value
 pnm,bench_rxmer_cycles,2
 pnm,bench_spectrum_cycles,4096
-pnm,cell_area_um2,12524.4
+pnm,cell_area_um2,12520.7
 pnm,core_area_um2,48903.2
 pnm,die_area_um2,52971.5
 pnm,excepted_endpoints,0
 pnm,exceptions,4
-pnm,hold_slack_ns,0.0032
+pnm,hold_slack_ns,0.00532
 pnm,period_ns,0.941
-pnm,power_mw,120.625
-pnm,setup_slack_ns,0.011771
+pnm,power_mw,120.635
+pnm,setup_slack_ns,0.010984
 pnm,synth_cells,79645
 pnm,timed_endpoints,55150
-pnm,wire_length_um,441121
+pnm,wire_length_um,441248
 pnm_eco,bench_rxmer_cycles,2
 pnm_eco,bench_spectrum_cycles,4096
 pnm_eco,cell_area_um2,12610.8
