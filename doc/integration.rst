@@ -26,8 +26,8 @@ die. The pins of the west and east edges are on M4 and those of the north and
 south edges on M5. Pins of one group are 0.096 um apart, on every second
 routing track, so each group takes only a few micrometres of its edge. The
 positions below are pin centres measured from the south-west corner of the
-die. They come from the final databases of both revisions on the layout of
-the mended RTL.
+die. They come from the final databases of both revisions on the second
+layout of the mended RTL.
 
 .. list-table::
    :header-rows: 1
@@ -94,8 +94,8 @@ Base revision
 ECO revision
 ~~~~~~~~~~~~
 
-These tables come from the final database of the ECO revision on the layout
-of the mended RTL. Only the edit script places pins, and the ECO stage
+These tables come from the final database of the ECO revision on the second
+layout of the mended RTL. Only the edit script places pins, and the ECO stage
 around it moves none.
 
 .. include:: pin_map_pnm_eco.rst
@@ -130,9 +130,9 @@ earlier one from the other two. The hand-off Liberty models hold only port
 arcs, so a chip-level run on the views cannot see these paths. Keep the
 offset at the pins inside the window below, in which the SDC's uncertainty
 (30 ps setup, 8 ps hold) is still held. The figures are the worst slack of
-the crossing paths in the functional mode on the layout of the mended RTL
-(``make clock-window`` on the timing reports of both revisions, which gave
-the same figures).
+the crossing paths in the functional mode on the second layout of the
+mended RTL (``make clock-window`` on the timing reports of both revisions,
+which gave the same figures).
 
 .. list-table::
    :header-rows: 1
@@ -143,30 +143,32 @@ the same figures).
      - Setup, ``clk_axi`` to ``clk_core``
      - Hold, ``clk_axi`` to ``clk_core``
    * - SS
-     - 203.5 ps
-     - 26.2 ps
-     - 25.1 ps
-     - 111.9 ps
+     - 217.6 ps
+     - 23.1 ps
+     - 19.8 ps
+     - 109.4 ps
    * - TT
-     - 407.2 ps
-     - 22.2 ps
-     - 269.1 ps
-     - 63.4 ps
+     - 417.3 ps
+     - 19.5 ps
+     - 268.0 ps
+     - 60.9 ps
    * - FF
-     - 513.8 ps
-     - 22.0 ps
-     - 401.5 ps
-     - 28.8 ps
+     - 519.4 ps
+     - 19.7 ps
+     - 401.2 ps
+     - 26.2 ps
 
-``clk_axi`` may therefore arrive at most 22.0 ps later and at most 28.8 ps
-earlier than ``clk_core`` at the block's pins, both bound at FF.
+``clk_axi`` may therefore arrive at most 19.5 ps later (bound by the hold
+of the ``clk_core`` to ``clk_axi`` paths at TT) and at most 26.2 ps earlier
+(bound by the hold of the ``clk_axi`` to ``clk_core`` paths at FF) than
+``clk_core`` at the block's pins.
 
 Each clock has its own tree inside the block, starting at its pin on the west
-edge. On the layout of the mended RTL (extracted, at SS) the ``clk_core``
-registers are clocked 430.9 to 529.4 ps after the pin (mean 478.2 ps) and
-the ``clk_axi`` registers 515.6 to 535.3 ps (mean 521.5 ps). The root of the
-``clk_axi`` tree is delayed to match on the estimate of the tree stage, and
-the routed block keeps it 43 ps later. The port budgets below count from the
+edge. On the second layout of the mended RTL (extracted, at SS) the
+``clk_core`` registers are clocked 430.8 to 528.8 ps after the pin (mean
+477.6 ps) and the ``clk_axi`` registers 515.5 to 535.3 ps (mean 522.1 ps).
+The root of the ``clk_axi`` tree is delayed to match on the estimate of the
+tree stage, and the routed block keeps it 44.5 ps later. The port budgets below count from the
 mean clock arrival over the registers of each clock. The specification holds
 every register on a port path to within 30 ps of that mean. The sign-off
 measures 28.1 ps for ``clk_core`` and 4.0 ps for ``clk_axi`` at SS.
@@ -399,10 +401,11 @@ the M9 straps.
 The specification gives the block a static drop of 3% per rail, measured from
 its own supply pins, for 4 mW in each 256x128 macro and 2 mW in every other
 macro. The drop of the chip grid above those pins adds to it and must fit in
-what the chip's budget leaves after the block's share. On the layout of the
-mended RTL the sign-off measured 1.64% (11.5 mV) on VDD and 1.80% (12.6 mV)
-on VSS, worst at the FFT's stage 5 regfile, and 120.6 mW (``pnm``) and
-120.7 mW (``pnm_eco``) on the testbench's workload at TT. Count 1.80% per
+what the chip's budget leaves after the block's share. On the second layout
+of the mended RTL the sign-off measured 1.64% (11.5 mV) on VDD and 1.80%
+(12.6 mV) on VSS in both revisions, worst at the FFT's stage 5 regfile, and
+120.6 mW (``pnm``) and 120.7 mW (``pnm_eco``) on the testbench's workload at
+TT. Count 1.80% per
 rail as the block's share, or the full 3% if the chip allows for a later
 revision.
 

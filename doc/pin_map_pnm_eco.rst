@@ -1,9 +1,9 @@
-.. Written by flow/scripts/pin_map.tcl from pnm_eco, the ECO revision on the mended RTL's layout (build/eco/8_final.odb of make eco-views at commit 6263e3b), commit 6263e3b.
+.. Written by flow/scripts/pin_map.tcl from pnm_eco, the ECO revision on the mended RTL's second layout (build/eco/8_final.odb of make eco-views at commit 5eab3f8), commit 98f1ed4.
    Edit the generator or its database, not this file.
 
 Die 475.038 x 111.510 um. Positions are pin centres in um from the south-west corner of the die, x along the north and south edges and y along the west and east edges.
 
-.. list-table:: Signal pins by edge, pnm_eco, the ECO revision on the mended RTL's layout (build/eco/8_final.odb of make eco-views at commit 6263e3b), commit 6263e3b
+.. list-table:: Signal pins by edge, pnm_eco, the ECO revision on the mended RTL's second layout (build/eco/8_final.odb of make eco-views at commit 5eab3f8), commit 98f1ed4
    :header-rows: 1
    :widths: 16 12 16 56
 
@@ -28,7 +28,7 @@ Die 475.038 x 111.510 um. Positions are pin centres in um from the south-west co
      -
      -
 
-.. list-table:: West edge, south to north, pnm_eco, the ECO revision on the mended RTL's layout (build/eco/8_final.odb of make eco-views at commit 6263e3b), commit 6263e3b
+.. list-table:: West edge, south to north, pnm_eco, the ECO revision on the mended RTL's second layout (build/eco/8_final.odb of make eco-views at commit 5eab3f8), commit 98f1ed4
    :header-rows: 1
    :widths: 46 10 10 34
 
@@ -141,7 +141,7 @@ Die 475.038 x 111.510 um. Positions are pin centres in um from the south-west co
      - M4
      - 86.796
 
-.. list-table:: North edge, west to east, pnm_eco, the ECO revision on the mended RTL's layout (build/eco/8_final.odb of make eco-views at commit 6263e3b), commit 6263e3b
+.. list-table:: North edge, west to east, pnm_eco, the ECO revision on the mended RTL's second layout (build/eco/8_final.odb of make eco-views at commit 5eab3f8), commit 98f1ed4
    :header-rows: 1
    :widths: 46 10 10 34
 
@@ -162,7 +162,7 @@ Die 475.038 x 111.510 um. Positions are pin centres in um from the south-west co
      - M5
      - 25.740
 
-.. list-table:: South edge, west to east, pnm_eco, the ECO revision on the mended RTL's layout (build/eco/8_final.odb of make eco-views at commit 6263e3b), commit 6263e3b
+.. list-table:: South edge, west to east, pnm_eco, the ECO revision on the mended RTL's second layout (build/eco/8_final.odb of make eco-views at commit 5eab3f8), commit 98f1ed4
    :header-rows: 1
    :widths: 46 10 10 34
 
@@ -207,4 +207,4 @@ Die 475.038 x 111.510 um. Positions are pin centres in um from the south-west co
      - M5
      - 367.404
 
-The east edge has no signal pin in pnm_eco, the ECO revision on the mended RTL's layout (build/eco/8_final.odb of make eco-views at commit 6263e3b).
+The east edge has no signal pin in pnm_eco, the ECO revision on the mended RTL's second layout (build/eco/8_final.odb of make eco-views at commit 5eab3f8).

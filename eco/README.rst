@@ -49,8 +49,14 @@ flow's own. Everything goes to ``build/eco``.
      - Copies the database that the base's final stage reads (its routed
        timing ECO ``7_eco.odb``) to ``build/eco/route``, patches
        copies of both SDC files with ``eco/pnm_func.sdc.patch`` and
-       ``eco/pnm_shift.sdc.patch``, and runs the flow's ECO stage with
-       ``eco/pnm_eco.tcl`` as its edits
+       ``eco/pnm_shift.sdc.patch``, runs the flow's ECO stage with
+       ``eco/pnm_eco.tcl`` as its edits (``build/eco/route``), then a
+       timing round of the same stage on that routed result, after a whole
+       global route (``eco/round_guides.tcl``), with
+       ``eco/pnm_eco_timing.tcl`` as its edits: each result output below
+       ``ECO_OUTPUT_MARGIN`` (15 ps) at SS gets its register's other loads
+       behind a buffer and its chain routed again on M4 and M5
+       (``build/eco/timing``)
    * - ``make eco-final``, ``make eco-views``
      - Fill, GDS and the hand-off views of the revision, with the flow's own
        final and view scripts
@@ -209,15 +215,23 @@ Cell count
      - 524
    * - Port buffers resized
      - 130
-   * - Gates to the slice's clock gates resized, and moved
-     - 5
-   * - Hold cell and port buffer of ``result_ready`` removed
+   * - Enable gates cloned (mended RTL's base)
+     - 3
+   * - Enable gates resized and moved (mended RTL's base)
      - 2
+   * - Buffers and hold cells removed (mended RTL's base: the port buffer,
+       one hold cell, two buffers inside an enable cone)
+     - 4
+   * - Buffer added by the timing round (``result_valid``'s register
+       output)
+     - 1
    * - Limit of the specification
      - 1,500
 
-The resized cells may also move in legalization. All new and resized cells
-are SLVT, which adds less than one point to the SLVT share.
+The ECO stage's repairs add, resize and remove a few more (runs/mends.rst);
+the sign-off's goal ``eco_changed_cells`` counts them all. The resized
+cells may also move in legalization. All new and resized cells are SLVT,
+which adds less than one point to the SLVT share.
 
 Sign-off
 --------

@@ -295,3 +295,38 @@ clocks unless the stage says otherwise.
      - 0 router violations; not judged
      -
      - ``mends.rst``
+   * - mended 3
+     - mended 2 from the clock tree on with the centring pass after the
+       SRAM taps: tree, repair, global and detailed route, routed ECO (12
+       hold cells), fill, GDS, views, timing reports, sign-off and the
+       project's checks
+     - +11.0 ps, extracted
+     - 0
+     - +19.0 ps at SS, +5.3 ps at FF, both modes
+     - 0
+     - SIGNOFF PASS (28); 0 router violations; every project check passes
+       (worst tree pin 68.7 ps at SS)
+     - 12,521 um2 (87,904 cells)
+     - ``mends.rst``
+   * - mended ECO 4
+     - ECO revision on mended 3: buffers and hold cells off
+       ``result_ready``'s tree, enable gates cloned, chain between M6
+       straps, repair on estimated wires; two route sessions
+     - -22.8 ps, extracted (``result_valid``, ``result_data[12]``)
+     -
+     - +18.9 ps at SS, +5.3 ps at FF
+     - 0
+     - 0 router violations; followed by its timing round
+     -
+     - ``mends.rst``
+   * - mended ECO 4, timing round
+     - four result outputs mended (register loads behind a buffer, chains
+       on M4 and M5); one route session, fill, GDS, views, timing reports,
+       sign-off and the project's checks
+     - +11.0 ps, extracted
+     - 0
+     - +19.0 ps at SS, +5.3 ps at FF, both modes
+     - 0
+     - SIGNOFF PASS (29); 743 changed cells; every project check passes
+     - 12,607 um2 (88,430 cells)
+     - ``mends.rst``

@@ -297,7 +297,103 @@ gave -76.2 ps at SS on 12 endpoints (hold +16.2 ps at SS, +5.1 ps at FF).
 Its timing reports from the views (make eco-timing-reports) give -76.8 ps at
 SS, +44.9 ps at TT and +112.5 ps at FF, the worst endpoints the slice's
 clock-gate enables and ``result_last`` (-38.7 ps). The revision was not
-judged by the sign-off. The gap between the repair's
-estimate and the routed result, and the slice's clock gates, which the new
-tree clocks about 143 ps ahead of the registers' mean (135 ps on the
-release base), are the next work.
+judged by the sign-off.
+
+Reading that layout's paths (extracted, SS) gave four causes. The chain
+took 138.5 ps from the pin to its last repeater's output: three of its four
+nets ran on M4, not on the M6 guides, since the lane lies under the lowest
+pair of M6 straps (3.879 to 4.551 um) and a repeater's pin there had no M6
+track above it. The base's hold cell ``hold15691`` stood 72 um north of the
+chain, between it and the enable gates, and cost 62 ps, though the
+result_ready paths' hold slack was over 140 ps at SS. The moved ``AO21``
+still drove the result register's next-state logic beside the old pin, 35
+um away, and a two-buffer chain (53 ps) carried the second enable's
+inverter to its five clock gates. And the ECO repair had timed every new
+net without wires: it had also taken buffers off ``result_valid``'s
+register output, which then drove 15.4 fF (135 ps from clock to QN).
+
+Fourth layout on the rebuilt base
+---------------------------------
+
+The edits of commit 8de6056 on the second base: every buffer and hold cell
+that ``result_ready`` reaches through buffers alone goes (the port buffer
+and ``hold15864``), as do the two buffers inside the second enable's cone;
+the cones of the slice's clock-gate enables are found to four gates deep,
+and the ``AOI21``, ``AO21`` and ``INV`` of the first enable are cloned so
+that the clones serve the four clock gates alone and the originals stay
+beside the old pin for the register logic; the ``OR4`` and ``INV`` of the
+second enable move to their clock gates (``INVx6`` for five); the chain
+runs in the row at y 6.885 um, between M6 straps. After the edits every net
+is estimated from placement, and the extracted parasitics are read again
+for the nets that the edits left as they were, in one SPEF per corner: 275
+changed nets were left out of the extracted ones (1,061 coupling
+capacitors to them grounded) and 798 of the 802 changed nets were
+estimated (the other four were removed).
+The edits added 527 cells (3 clones), resized 132, moved 2 and removed 4;
+the repair, on that estimate, added 3 buffers and resized 4, and ended at
+-79.0 ps at SS on ``_141889__clone_3/ENA`` (the estimate's wire RC, 32
+ohm/um, is 1.6 times M4's). Two route sessions (1,503 s, which left 10
+markers, and 1,704 s) reached 0 violations.
+
+After routing (the stage's extraction, SS) the chain took 108 ps from the
+pin to its last repeater's output on M6 and M7, and every enable path met
+(``_141890__clone_3/ENA`` +48.5 ps). Setup was -22.8 ps at SS on two
+endpoints, both
+outputs whose chains ran on M2 (segments of about 85 um at 65 to 87 ps):
+``result_valid`` -22.1 ps, its register again driving five loads (14.0 fF,
+135 ps), and ``result_data[12]`` -5.5 ps. Hold was +18.9 ps at SS and +5.3
+ps at FF.
+
+Timing round
+------------
+
+``eco/eco.mk`` now runs a second round of the ECO stage on the routed
+edits, after a whole global route (``eco/round_guides.tcl``). Its first try
+ran the stage's own repair, which stopped while rebuffering
+``result_valid``::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_125723_/Y' and net 'net436' at grid (437475, 76665): found route to 1 pins, expected 3
+
+The round now sources ``eco/pnm_eco_timing.tcl``, which takes each result
+output below 15 ps at SS on the extracted layout (``result_data[12]``
+-6.2 ps, ``result_data[23]`` +14.8 ps, ``result_data[26]`` +8.3 ps,
+``result_valid`` -22.8 ps): it moves the register's other loads behind a
+new ``BUFx4f`` (for ``result_valid``, four loads), has the chain's 20 nets
+routed again with their guides on M4 and M5, and keeps those paths
+dont_touch for the repair, which then changed nothing. One route session
+(1,357 s) reached 0 violations, with no net re-wired that the round did not
+change. The stage's extraction after routing gave setup +11.0 ps at SS (the
+base's own worst path, ``bank_write_data[127]``) and +129.4 ps at FF, hold
++19.0 ps at SS and +5.3 ps at FF. On that extraction ``result_valid`` met by
+123.4 ps (69.1 ps from clock to QN), ``result_data[12]`` by 92.9 ps,
+``result_last`` by 47.5 ps and the enables by 25.7 ps
+(``_141889__clone_3/ENA``) and 49.1 ps (``_141890__clone_3/ENA``).
+
+Both rounds' stamps were renewed by hand once each: ``eco/eco.mk``, whose
+content every step's stamp holds, changed twice while the rounds' results
+were kept (the new timing round and its edits file). The first try of the
+timing round started the edits' round again after the second change and was
+stopped within a minute; its database was restored from the copy that the
+previous rule had made (``build/eco/7_route.odb``, same bytes). A whole run
+from the RTL repeats both rounds in one go.
+
+Sign-off of the ECO revision
+----------------------------
+
+``signoff run signoff/pnm_eco.toml --record`` on the timing round's layout
+gave SIGNOFF PASS, 29 checks passed (``frozen`` among them: logic, clock
+tree, outline and every pin but the result pins kept against the base's
+routed database), and wrote its figures to ``runs/signoff.csv``: setup
++11.0 ps at SS, +88.7 ps at TT, +129.6 ps at FF; hold +19.0, +11.7 and
++5.3 ps; port skew 31.7 ps at SS; IR drop 1.64% (VDD) and 1.80% (VSS);
+120.7 mW at TT; 71,895 DRC markers, all in stock classes; 743 changed
+cells (531 added, 133 resized, 79 moved; 5 removed), within the 1,500 of
+the goal. ``checks/final_checks.sh eco`` passed: flops and macros in their
+base places, the SLVT share (10.36% of 88,430 cells), the scan shift and
+the clock-tree check in all six runs (worst tree pin 68.7 ps at SS; port
+registers of ``clk_core`` within 34.6 ps of their mean, reported).
+
+The rounded revisions were not laid out again from the mended RTL in this
+work; ``pnm_round``'s layout was started after the ECO revision's sign-off
+and had not finished.
+

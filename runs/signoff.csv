@@ -15,19 +15,19 @@ pnm,timed_endpoints,55150
 pnm,wire_length_um,441248
 pnm_eco,bench_rxmer_cycles,2
 pnm_eco,bench_spectrum_cycles,4096
-pnm_eco,cell_area_um2,12610.8
+pnm_eco,cell_area_um2,12607.2
 pnm_eco,core_area_um2,48903.2
 pnm_eco,die_area_um2,52971.5
-pnm_eco,eco_changed_cells,741
+pnm_eco,eco_changed_cells,743
 pnm_eco,excepted_endpoints,0
 pnm_eco,exceptions,4
-pnm_eco,hold_slack_ns,0.005082
+pnm_eco,hold_slack_ns,0.005312
 pnm_eco,period_ns,0.941
-pnm_eco,power_mw,120.712
-pnm_eco,setup_slack_ns,-0.089393
+pnm_eco,power_mw,120.722
+pnm_eco,setup_slack_ns,0.010981
 pnm_eco,synth_cells,79645
 pnm_eco,timed_endpoints,55150
-pnm_eco,wire_length_um,486656
+pnm_eco,wire_length_um,486954
 pnm_round,bench_rxmer_cycles,2
 pnm_round,bench_spectrum_cycles,4096
 pnm_round,cell_area_um2,12502.3
