@@ -395,5 +395,6 @@ registers of ``clk_core`` within 34.6 ps of their mean, reported).
 
 The rounded revisions were not laid out again from the mended RTL in this
 work; ``pnm_round``'s layout was started after the ECO revision's sign-off
-and had not finished.
+and stopped during its functional ECO's second route session, so nothing of
+it is recorded.
 
