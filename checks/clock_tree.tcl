@@ -1,4 +1,4 @@
-# Clock tree slew at one corner and mode
+# Clock tree slew and port-register band at one corner and mode
 
 proc finish { verdict } {
   puts "CHECK clock_tree $verdict"
@@ -306,6 +306,7 @@ dict for {name pins} $sinks {
   set flop_times {}
   set macro_times {}
   set port_times {}
+  set port_pins {}
   set unreached 0
   foreach pin $pins {
     set late [get_property $pin arrival_max_rise]
@@ -322,6 +323,7 @@ dict for {name pins} $sinks {
     }
     if { [dict exists $port_registers $instance] } {
       lappend port_times $late
+      lappend port_pins [list [get_full_name $pin] $late]
     }
   }
   if { $unreached > 0 } {
@@ -340,14 +342,41 @@ dict for {name pins} $sinks {
             $name [llength $macro_times] $macro_mean $macro_low $macro_high]
   }
 
-  # Report the port registers against their own mean
-  # Sign-off judges this band at every corner, so it is shown here only
-  # for reference while the tree is built.
+  # Judge the port registers against their own mean
+  # The specification holds every register on a port path within 30 ps of
+  # the mean over them (Budgets, Clock). The sign-off's clocks check judges
+  # the band against 5% of the period, which is wider, so this check holds
+  # it to the specification's figure and names the registers outside it.
   if { [llength $port_times] > 0 } {
     lassign [spread $port_times] port_mean port_low port_high
     set band [expr { max($port_high - $port_mean, $port_mean - $port_low) }]
-    puts [format "clock_tree: %s: %d port registers, mean %.1f ps, within %.1f ps of it (target %s ps)" \
+    puts [format "clock_tree: %s: %d port registers, mean %.1f ps, within %.1f ps of it (limit %s ps)" \
             $name [llength $port_times] $port_mean $band $port_target_ps]
+    if { $band > $port_target_ps } {
+      set outside {}
+      foreach entry $port_pins {
+        lassign $entry pin_name late
+        set offset [expr { $late - $port_mean }]
+        if { abs($offset) > $port_target_ps } {
+          lappend outside [list $pin_name $late $offset]
+        }
+      }
+      set outside [lsort -real -decreasing -index 2 [lmap entry $outside {
+        lassign $entry pin_name late offset
+        list $pin_name $late [expr { abs($offset) }] $offset
+      }]]
+      foreach entry [lrange $outside 0 19] {
+        lassign $entry pin_name late size offset
+        puts [format "clock_tree: %s: port register outside the band: %s at %.1f ps, %+.1f ps from the mean" \
+                $name $pin_name $late $offset]
+      }
+      if { [llength $outside] > 20 } {
+        puts "clock_tree: $name: [expr { [llength $outside] - 20 }] more port registers outside the band"
+      }
+      lappend failures [format "%s: %d port registers beyond %s ps of their mean at %s (worst %+.1f ps at %s)" \
+                          $name [llength $outside] $port_target_ps $corner \
+                          [lindex $outside 0 3] [lindex $outside 0 0]]
+    }
   } else {
     puts "clock_tree: $name: no register on a port path"
   }
@@ -445,7 +474,7 @@ if { [dict size $unclocked] > 0 } {
 if { [llength $failures] > 0 } {
   finish "FAIL: [join $failures {, }]"
 }
-puts "clock_tree: every clock tree pin within its limit at $where"
+puts "clock_tree: every clock tree pin within its limit and every port register within its band at $where"
 finish PASS
 
 } message] } {

@@ -170,8 +170,16 @@ edge. On the second layout of the mended RTL (extracted, at SS) the
 The root of the ``clk_axi`` tree is delayed to match on the estimate of the
 tree stage, and the routed block keeps it 44.5 ps later. The port budgets below count from the
 mean clock arrival over the registers of each clock. The specification holds
-every register on a port path to within 30 ps of that mean. The sign-off
-measures 28.1 ps for ``clk_core`` and 4.0 ps for ``clk_axi`` at SS.
+every register on a port path to within 30 ps of that mean, and the final
+layouts miss it for ``clk_core`` at SS: its port registers lie up to
+34.3 ps (``pnm``) and 34.6 ps (``pnm_eco``) from their mean, by the
+project's clock-tree check (31.1 ps and 31.7 ps by the sign-off's own
+measure over its 210 port registers). The 32 registers beyond 30 ps are all
+``result_data`` registers of the result slice, which are clocked through the
+slice's clock gate and two buffer levels below it and arrive late. At TT
+and FF the ``clk_core`` port registers of both revisions lie within 26.2 ps
+and 21.3 ps of their mean, and the ``clk_axi`` port registers within 4.1 ps
+at every corner.
 
 Resets
 ------
@@ -545,7 +553,7 @@ other edges stay where they are.
      - 52%
    * - Cells changed against the base
      -
-     - 524 added, 135 resized, 75 moved and 2 removed, 734 counted against
+     - 531 added, 133 resized, 79 moved and 5 removed, 743 counted against
        the 1,500 that the specification allows
    * - Sign-off configuration
      - ``signoff/pnm.toml``

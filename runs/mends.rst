@@ -398,3 +398,26 @@ work; ``pnm_round``'s layout was started after the ECO revision's sign-off
 and stopped during its functional ECO's second route session, so nothing of
 it is recorded.
 
+Port-register band
+------------------
+
+The project's clock-tree check (``checks/clock_tree.tcl``) now fails when a
+register on a port path lies more than 30 ps from the mean arrival over
+those registers, the specification's figure (Budgets, Clock); before, it
+printed the band without judging it, while the sign-off's clocks check
+judges it against 5% of the period (47.1 ps). Run by hand on the signed-off
+layouts (their ``8_final.odb`` and ``8_final.spef``, ``func`` SDC), the
+check fails at SS for ``clk_core``: 197 port registers, mean 476.5 ps, 32 of
+them beyond 30 ps, worst +34.3 ps at ``u_acc.u_output.result_data[14]``
+(``pnm``); mean 476.8 ps, the same 32 registers, worst +34.6 ps
+(``pnm_eco``). All 32 are ``result_data`` registers of the result slice. A
+walk up the tree of ``result_data[14]`` in the base's database gives its
+path: the slice's clock gate ``_141890_`` (ICGx4, on leaf net
+``clknet_leaf_78_clk_core``), then ``clkbuf_0__074821_`` and
+``clkbuf_2_2__f__074821_``, a tree of the gate's own that the other port
+registers do not have. At TT the check passes on the base (25.9 ps, and
+4.0 ps for ``clk_axi``), and with ``CLOCK_TREE_PORT_TARGET_PS=35`` the SS
+run passes too; those two runs show the check judging both ways. The miss
+stands in ``signoff/pending`` under ``clock_tree``. Meeting it takes a new
+clock tree for the base and so a new layout of every revision, which this
+work did not start.
