@@ -131,8 +131,8 @@ arcs, so a chip-level run on the views cannot see these paths. Keep the
 offset at the pins inside the window below, in which the SDC's uncertainty
 (30 ps setup, 8 ps hold) is still held. The figures are the worst slack of
 the crossing paths in the functional mode on the second layout of the
-mended RTL (``make clock-window`` on the timing reports of both revisions,
-which gave the same figures).
+mended RTL (``make clock-window`` on the timing reports of all four
+revisions, which gave the same figures).
 
 .. list-table::
    :header-rows: 1
@@ -172,12 +172,13 @@ tree stage, and the routed block keeps it 44.5 ps later. The port budgets below 
 mean clock arrival over the registers of each clock. The specification holds
 every register on a port path to within 30 ps of that mean, and the final
 layouts miss it for ``clk_core`` at SS: its port registers lie up to
-34.3 ps (``pnm``) and 34.6 ps (``pnm_eco``) from their mean, by the
-project's clock-tree check (31.1 ps and 31.7 ps by the sign-off's own
-measure over its 210 port registers). The 32 registers beyond 30 ps are all
+34.3 ps (``pnm`` and ``pnm_round``) and 34.6 ps (``pnm_eco`` and
+``pnm_eco_round``) from their mean, by the project's clock-tree check
+(31.1 ps and 31.7 ps by the sign-off's own measure over its 210 port
+registers). The 32 registers beyond 30 ps are all
 ``result_data`` registers of the result slice, which are clocked through the
 slice's clock gate and two buffer levels below it and arrive late. At TT
-and FF the ``clk_core`` port registers of both revisions lie within 26.2 ps
+and FF the ``clk_core`` port registers of every revision lie within 26.2 ps
 and 21.3 ps of their mean, and the ``clk_axi`` port registers within 4.1 ps
 at every corner.
 

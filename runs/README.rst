@@ -305,7 +305,8 @@ clocks unless the stage says otherwise.
      - +19.0 ps at SS, +5.3 ps at FF, both modes
      - 0
      - SIGNOFF PASS (28); 0 router violations; every project check passes
-       (worst tree pin 68.7 ps at SS)
+       (worst tree pin 68.7 ps at SS) but the port-register band, judged
+       from the next run on (34.3 ps at SS against 30 ps)
      - 12,521 um2 (87,904 cells)
      - ``mends.rst``
    * - mended ECO 4
@@ -328,5 +329,30 @@ clocks unless the stage says otherwise.
      - +19.0 ps at SS, +5.3 ps at FF, both modes
      - 0
      - SIGNOFF PASS (29); 743 changed cells; every project check passes
+       but the port-register band, judged from the next run on (34.6 ps at
+       SS)
      - 12,607 um2 (88,430 cells)
+     - ``mends.rst``
+   * - mended round
+     - ``pnm_round`` on mended 3: functional ECO (two route sessions, the
+       second run again from the saved partial database), timing round with
+       nothing to repair, fill, GDS, views, timing reports, sign-off and the
+       project's checks
+     - +11.0 ps, extracted
+     - 0
+     - +19.1 ps at SS, +5.4 ps at FF, both modes
+     - 0
+     - SIGNOFF PASS (29); 584 changed cells; project checks pass but the
+       port-register band at SS (34.3 ps)
+     - 12,537 um2 (88,038 cells)
+     - ``mends.rst``
+   * - mended ECO round
+     - ``pnm_eco_round`` on mended ECO 4's timing round: the same stages
+     - +11.0 ps, extracted
+     - 0
+     - +18.9 ps at SS, +5.3 ps at FF, both modes
+     - 0
+     - SIGNOFF PASS (29); 584 changed cells against its start; project
+       checks pass but the port-register band at SS (34.6 ps)
+     - 12,624 um2 (88,564 cells)
      - ``mends.rst``

@@ -393,11 +393,6 @@ base places, the SLVT share (10.36% of 88,430 cells), the scan shift and
 the clock-tree check in all six runs (worst tree pin 68.7 ps at SS; port
 registers of ``clk_core`` within 34.6 ps of their mean, reported).
 
-The rounded revisions were not laid out again from the mended RTL in this
-work; ``pnm_round``'s layout was started after the ECO revision's sign-off
-and stopped during its functional ECO's second route session, so nothing of
-it is recorded.
-
 Port-register band
 ------------------
 
@@ -421,3 +416,85 @@ run passes too; those two runs show the check judging both ways. The miss
 stands in ``signoff/pending`` under ``clock_tree``. Meeting it takes a new
 clock tree for the base and so a new layout of every revision, which this
 work did not start.
+
+Rounded revisions on the mended base
+------------------------------------
+
+Both rounded revisions were built by ``make pnm_round`` and ``make
+pnm_eco_round`` on the two signed-off layouts above, with the patch applied
+to the mended RTL (cones of 354 gates and 4 added flops). The functional
+ECO's repair gave the same edits on both starts: 359 cells added, 225
+removed, 403 nets changed, the wires of 44 nets removed.
+
+- ``pnm_round``: an earlier run of its functional ECO had routed its first
+  session (2 router violations, so three nets named by the markers were
+  routed again) and saved the partial database, and was stopped during the
+  second session. The stage's stamp was rehashed and found unchanged, and
+  the remaining route sessions were run by the same make rule's loop
+  (``round_route_sessions``, sessions 2 to 6) on that saved database. The
+  second session ended with 0 router violations and accepted 52 untouched
+  nets that the router re-wired inside the ECO's area. The timing round
+  read +11.0 ps setup and +19.1 ps hold at SS, +5.4 ps hold at FF on the
+  extracted result, and its repair changed nothing.
+- ``pnm_eco_round``: a whole run of the stage. Its first route session left
+  2 router violations (three nets routed again), its second ended with 0
+  and accepted 19 re-wired nets inside the ECO's area, among them six
+  clock leaf and root nets. The timing round read +11.0 ps setup, +18.9 ps
+  hold at SS and +5.3 ps at FF, and its repair changed nothing.
+
+The route sessions of the two revisions ran one at a time: a session that
+started while another was running, or while a sign-off ran, was held
+stopped until the other ended, so the wall times in their logs include
+those waits.
+
+``signoff run signoff/pnm_round.toml --record`` and ``signoff run
+signoff/pnm_eco_round.toml --record`` gave SIGNOFF PASS, 29 checks passed
+each, after ``eco/round_exceptions.py --write`` had written the ECO's 229
+removed gates and added registers into both configurations. Their figures,
+now in ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``pnm_round``
+     - ``pnm_eco_round``
+   * - Setup at SS / TT / FF
+     - +11.0 / +196.5 / +270.1 ps
+     - +11.0 / +88.3 / +129.1 ps
+   * - Hold at SS / TT / FF
+     - +19.1 / +11.9 / +5.4 ps
+     - +18.9 / +11.8 / +5.3 ps
+   * - Port skew at SS (sign-off)
+     - 31.1 ps
+     - 31.7 ps
+   * - IR drop, VDD / VSS
+     - 1.64% / 1.80%
+     - 1.64% / 1.80%
+   * - Power at TT
+     - 120.7 mW
+     - 120.8 mW
+   * - DRC markers, all in stock classes
+     - 72,260
+     - 71,965
+   * - Cells changed against the start (goal at most 1,500)
+     - 584
+     - 584
+   * - Placed cells, cell area
+     - 88,038, 12,537 um2
+     - 88,564, 12,624 um2
+
+``checks/final_checks.sh round`` passed the reset and random-start checks
+on the patched copy, frozen places, the exception list, the change count
+(359 added, 225 removed), the SLVT share (9.82%), the scan shift and the
+clock-tree check at TT and FF; the clock-tree check failed at SS in both
+modes on the port-register band, 34.3 ps, the same 32 ``result_data``
+registers as the base. ``checks/final_checks.sh eco_round`` gave the same
+verdicts: SLVT 10.51% of 88,564 cells, 1,253 cells changed against the
+base (reported), band 34.6 ps at SS. The timing reports of both revisions
+(``make pnm_round-timing-reports``, ``make pnm_eco_round-timing-reports``)
+equal the sign-off's figures within 0.05 ps (``make timing-summary``, all
+24 figures), and ``make clock-window`` on the four revisions' reports gave
+the same window for each: ``clk_axi`` at most 19.5 ps later and 26.2 ps
+earlier than ``clk_core``. The floorplan pictures are
+``runs/pnm_round_final.png`` and ``runs/pnm_eco_round_final.png``.
