@@ -102,7 +102,8 @@ covers each finding, not its result, which stands in the run records.
        ahead of the flops around it.
      - ``make cts_tree`` prints each SRAM pin's arrival and slew; the routed
        run's clock slew and port-register figures come from the sign-off
-       check ``clocks`` at every corner
+       check ``clocks`` and from the project's clock-tree check, which holds
+       the port registers to the 30 ps band, at every corner
    * - DR-10
      - At 425 by 95 um the lane under the 84 um macros is 9 um after the row
        halo, and at aspect 4.8 it is 5 um.

@@ -413,9 +413,21 @@ path: the slice's clock gate ``_141890_`` (ICGx4, on leaf net
 registers do not have. At TT the check passes on the base (25.9 ps, and
 4.0 ps for ``clk_axi``), and with ``CLOCK_TREE_PORT_TARGET_PS=35`` the SS
 run passes too; those two runs show the check judging both ways. The miss
-stands in ``signoff/pending`` under ``clock_tree``. Meeting it takes a new
-clock tree for the base and so a new layout of every revision, which this
-work did not start.
+stands in ``signoff/pending`` under ``clock_tree``. Meeting it takes a
+change of the base's clock tree and so a new layout of every revision,
+which this work did not start.
+
+A probe in a scratch copy of the check (not part of the project) on the
+base's final database and SPEF at SS moved the clock pin of ``_141890_`` one
+level up, from ``clknet_leaf_78_clk_core`` to ``delaynet_9_clk_core``, the
+input net of that leaf buffer, with the new wire of the moved pin left out
+of the parasitics. The 32 registers then arrived 51 ps earlier
+(``result_data[14]`` at 459.6 ps instead of 510.8 ps) and the band was
+14.7 ps. Setup into the slice's registers stayed at
++222.8 ps, and the worst hold from them fell to +6.5 ps at SS (scan input
+of ``u_acc.u_output.spare_data[13]``); FF was not timed. That edit in the
+base's routed ECO, with its hold repair, is a candidate for the next
+layout.
 
 Rounded revisions on the mended base
 ------------------------------------
