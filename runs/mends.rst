@@ -423,11 +423,12 @@ level up, from ``clknet_leaf_78_clk_core`` to ``delaynet_9_clk_core``, the
 input net of that leaf buffer, with the new wire of the moved pin left out
 of the parasitics. The 32 registers then arrived 51 ps earlier
 (``result_data[14]`` at 459.6 ps instead of 510.8 ps) and the band was
-14.7 ps. Setup into the slice's registers stayed at
-+222.8 ps, and the worst hold from them fell to +6.5 ps at SS (scan input
-of ``u_acc.u_output.spare_data[13]``); FF was not timed. That edit in the
-base's routed ECO, with its hold repair, is a candidate for the next
-layout.
+14.7 ps at SS, 10.6 ps at TT and 10.4 ps at FF. Setup into the slice's
+registers stayed at +222.8 ps at SS, but hold from them on the scan chain
+fell to +6.5 ps at SS, -6.6 ps at TT and -12.7 ps at FF (scan input of
+``u_acc.u_output.spare_data[13]``; ``spare_data[40]`` at -0.03 ps at FF),
+so the edit needs hold cells on those scan paths. That edit in the base's
+routed ECO, with its hold repair, is a candidate for the next layout.
 
 Rounded revisions on the mended base
 ------------------------------------
